@@ -1,0 +1,668 @@
+Teasel-CWE specification
+========================
+
+Teasel-CWE is the conditional write-if-match engine of the RDMA responder. It
+takes an operation of four 512-bit beats from the transport (header, compare
+value, compare mask, payload), reads the addressed 64-byte line from host memory,
+compares it with the compare value under the mask and, on a match, writes back
+the line with the payload merged in by byte enable. The old image returns on the
+response stream with a status and the request tag, in completion order. Up to
+``ENTRIES`` operations are in flight (64, allowed 48 to 64). Operations on one
+line, and on one set of the pending-line table, are served in arrival order.
+
+The block is closed flat on ASAP7 with ``clk`` at 941 ps (1.0625 GHz) and
+``hclk`` at 2.5 ns, and is then revised by ECO for the top level's new pin plan.
+The ports, registers, ordering rules and reset behaviour are given in the
+interface note. This document gives the design behind them, its floorplan,
+clocking, power, scan, timing and the verification plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``teasel_cwe``
+     - Top. Reset synchronizers, reset gating of the handshake outputs, and the
+       connection of the units.
+   * - ``cwe_ingress``
+     - Counts beats. At a header it takes a free entry, writes the metadata and
+       sends INSERT to the line table. Beats 1 to 3 go to the compare, mask and
+       payload arrays at the entry's row. ENABLE and the free list are tested
+       only when a header is due.
+   * - ``cwe_entry_ctrl``
+     - Entry state, the free list, the queue of entries ready to read and the
+       completion queue.
+   * - ``cwe_line_table``
+     - Pending-line table: 256 valid flip-flops, the 256x64 macro holding line
+       and tail entry per set, the per-entry chain (successor and tail flag) in
+       flip-flops, and the INSERT and RELEASE pipeline with its bypasses.
+   * - ``cwe_read_issue``
+     - AR channel, in the order in which entries became ready.
+   * - ``cwe_compare``
+     - R channel and its skid buffer, old-image write, array reads, masked
+       reduce, merge and the match decision.
+   * - ``cwe_write_issue``
+     - AW and W for matched entries, and the B channel.
+   * - ``cwe_response``
+     - Pops the completion queue, reads old image and tag into a two-entry
+       buffer and drives the response stream.
+   * - ``cwe_regs``
+     - AHB-Lite registers on ``hclk``.
+   * - ``cwe_cdc``
+     - Control set to the core, snapshots of STATUS and counters back to the
+       fabric, and the event counters on the core side.
+   * - ``cwe_sram_64x256``, ``cwe_rf_64x64``, ``cwe_sram_256x64``
+     - Wrappers of ``fakeram7_64x256``, ``fakeregfile_64x64`` and
+       ``fakeram_256x64``.
+   * - ``cwe_clock_gate``, ``cwe_sync``, ``cwe_reset_sync``
+     - Clock gate (ICG with test enable), two-flip-flop synchronizer, reset
+       synchronizer.
+
+Operation
+---------
+
+An operation passes through these steps.
+
+#. The header is taken with a free entry. Ingress writes the byte enables, the
+   line address, the tag and the set index into the metadata macros at the
+   entry's row, and sends INSERT with the entry and line to the line table.
+#. INSERT looks up the set. A free set is taken and the entry is ready to read
+   at once. A held set, by this line or another, gets the entry linked behind
+   the set's last entry, and the entry waits. The line compare tells a line
+   wait from a set conflict, and each is counted.
+#. A ready entry is queued for the AR channel. The AR can leave before beats 1
+   to 3 are in. The compare of that entry does not start until its three rows
+   are written.
+#. The R beat is written into the old-image array and, with the three rows and
+   the byte enables, feeds the compare. The masked difference
+   ``(old ^ compare) & mask`` is reduced to one bit. The merge takes the payload
+   byte where the byte enable is set and the old byte elsewhere. It does not wait
+   for the match, so the match bit only steers the write valid, the status and
+   the entry state.
+#. A match goes to write issue, which sends AW and W with the byte enables as
+   strobes. A mismatch or a read error completes at the compare decision. A
+   written line completes at its B handshake.
+#. On completion the entry is pushed on the completion queue and RELEASE goes to
+   the line table with the set index read from the third metadata macro. A
+   waiting successor becomes ready to read. Without one the set's valid bit is
+   cleared.
+#. Response pops the completion queue, reads the old image and tag, and offers
+   the response. The entry returns to the free list once its row and tag have
+   been read and its RELEASE has been decided.
+
+The entry lifetime rule in the last step keeps the third metadata macro's row,
+which the RELEASE reads for its set index, from being overwritten by a new
+header that reuses the entry.
+
+Line-table pipeline
+-------------------
+
+The valid bits of the 256 sets are flip-flops. The macro holds, per set, the
+word ``{16'b0, tail entry[5:0], line[41:0]}`` of the set's last entry. Each
+entry has a successor (6 bits) and a tail flag in flip-flops. A set is one
+queue, so a chain can hold entries of different lines.
+
+INSERT and RELEASE share one decision stage, one decision per cycle. INSERT has
+priority when both wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - INSERT
+     - RELEASE
+   * - t
+     - Macro read of the set. The valid bit is taken from the flip-flops.
+     - Set index arrives from the third metadata macro. Successor and tail flag
+       are taken from the flip-flops.
+   * - t+1
+     - Decision. The set word comes from the macro output, or from the update
+       that the previous decision registered when it went to the same set. The
+       valid bit is bypassed in the same way, which carries a RELEASE's cleared
+       valid bit. The 42-bit line compare and the outcome close in this cycle,
+       and the update is registered at its end.
+     - Decision, unless an INSERT takes the stage. Successor and tail flag come
+       from the flip-flops, or from the registered chain update of an INSERT
+       decided in the previous cycle. With a successor, the successor is ready
+       to read. Without one, the set's valid bit is cleared.
+   * - t+2
+     - Macro write of ``{entry, line}`` for the set, and the chain flip-flops
+       (successor of the old tail, tail flags) at the same edge.
+     - The released entry's successor and tail flag are cleared for reuse, and
+       the entry is reported as released.
+
+Notes on the pipeline:
+
+* A RELEASE never uses the macro. The macro port carries one read and one write
+  for each INSERT, two cycles in four at the full rate. Headers are at least
+  four cycles apart, so a read never meets a write.
+* A RELEASE forwards only its valid-bit change to a following INSERT. With a
+  successor it changes nothing in the set word, because the set's last entry is
+  still the same.
+* The case that needs the chain bypass is a RELEASE of entry X decided one cycle
+  after an INSERT that linked behind X. Without the bypass the RELEASE would
+  read X's old successor (none), clear the valid bit and lose the new waiter.
+* The case that needs the set bypass is an INSERT decided in the cycle after
+  another decision on its set, whose update is registered but not yet in the
+  macro or flip-flops.
+* The macro's contents are never read while the set's valid bit is clear, so
+  power-up contents and a core reset (which clears the valid bits) need no
+  initialization of the macro.
+
+Arrays and their ports
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 18 22 18
+
+   * - array
+     - macros
+     - written by
+     - read by
+     - order on the port
+   * - compare, mask, payload
+     - 2 x ``fakeram7_64x256`` each, 64 x 512 bits
+     - ingress, beats 1 to 3
+     - compare
+     - write first, read in another cycle
+   * - old image
+     - 2 x ``fakeram7_64x256``, 64 x 512 bits
+     - R beat
+     - response
+     - R write first
+   * - metadata 1
+     - ``fakeregfile_64x64``
+     - ingress (byte enables)
+     - compare
+     - separate read and write ports
+   * - metadata 2
+     - ``fakeregfile_64x64``
+     - ingress (line, tag)
+     - read issue, response
+     - separate ports, response first on the read port
+   * - metadata 3
+     - ``fakeregfile_64x64``
+     - ingress (line copy, set index)
+     - write issue, release
+     - separate ports, release first on the read port
+   * - pending lines
+     - ``fakeram_256x64``
+     - line table
+     - line table
+     - one read and one write per INSERT
+
+Each data array is written one cycle in four at the full stream rate. The
+compare reads each of its three arrays in any cycle in which that array is not
+written, into its own capture register, so all three rows are in within one
+cycle of the R beat. The old image for the compare comes from the R pipeline
+registers and is never read back from its array. When R beats come faster than
+the compare can start, the R skid buffer fills and ``m_axi_rready`` falls.
+
+On the shared register-file read ports the side that frees an entry goes first,
+because its delay counts in the engine's own time. The other reader waits a
+cycle. Every reader asks at most once per operation, so the ports are at most
+half used at the full rate.
+
+Read-to-write latency
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - step
+   * - 0
+     - R handshake, beat into the port register.
+   * - 1
+     - Old-image write and array reads presented (one cycle later for an array
+       that ingress writes in that cycle).
+   * - 2
+     - Masked difference, partial reduce and merge registered from the macro
+       outputs.
+   * - 3
+     - Match registered, merged line one register closer to the write pins.
+   * - 4
+     - W register loaded, ``m_axi_wvalid`` high.
+   * - 5
+     - W handshake with ``m_axi_wready`` high.
+
+This is 5 cycles with the stream idle and 6 when an array is being written,
+against the limit of 7. The stage boundaries may move in the RTL, but no further
+register stage is allowed.
+
+Throughput
+----------
+
+The stream delivers one beat a cycle, so one operation every four cycles is the
+full rate. Every shared resource has room for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - resource
+     - use per operation
+     - cycles in four
+   * - each data array port
+     - one write, one read
+     - 2
+   * - line-table macro port
+     - one read, one write
+     - 2
+   * - line-table decision stage
+     - one INSERT, one RELEASE
+     - 2
+   * - AR, R, AW, W, B channels
+     - at most one beat each
+     - 1
+   * - completion queue push
+     - one
+     - 1 (two in one cycle allowed)
+
+The entries are the limit. By Little's law the number of entries in use is the
+rate times an entry's life. At one operation every four cycles and ``ENTRIES``
+entries the life may be at most 4 x ``ENTRIES`` cycles. The life is the round
+trip plus the engine's own time E, which we budget as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step (AXI and response ready high)
+     - cycles
+   * - header handshake to INSERT read (set index, metadata write)
+     - 1
+   * - INSERT decision, entry ready
+     - 1
+   * - AR register loaded
+     - 1
+   * - AR handshake
+     - 1
+   * - completion to set index read and RELEASE decision
+     - 2
+   * - old image and tag read into the response buffer, entry free
+     - 2
+   * - E
+     - 8
+
+So the round trip may be at most 4 x 64 - 8 = 248 cycles at 64 entries (184 at
+48). The requirement's bound of 4 x ``ENTRIES`` leaves E out. At a round trip of
+exactly 256 cycles the rate is (256 + 8) / 64 = 4.125 cycles per operation. The
+same budget gives the turnaround between operations on one line, from a
+completion to the waiter's AR handshake, at most 8 cycles.
+
+Floorplan
+---------
+
+The outline is an L of height H and width 1.5H, with a notch of 0.6H by 0.45H
+cut from the north-east corner. Its area is (1.5 - 0.6 x 0.45) H² = 1.23 H².
+
+We size it for 52% utilization at floorplan:
+
+* Macros: 8 x 33.25 x 46.8 + 16.72 x 42 + 3 x 8.36 x 28 = 13,853 um².
+* Standard cells: about 46,000 at about 0.137 um² each, so about 6,300 um².
+* Area: (13,853 + 6,300) / 0.52 = about 38,750 um².
+* H = sqrt(38,750 / 1.23) = about 178 um, width 1.5H = about 266 um.
+* The notch is 106 um wide and 80 um tall, so its inside corner is at
+  (160, 98).
+
+These figures are recomputed from the first synthesis, with the notch kept in
+proportion. The outline is a six-point polygon die. If a later step cannot
+handle it, the die becomes the bounding box with hard placement and routing
+blockages over the notch, and the notch pins sit on its boundary. The first
+floorplan run records which is used.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 14 12 22
+
+   * - interface
+     - edge
+     - pins
+     - length
+     - layers
+   * - transport request and response
+     - west, x = 0
+     - 1,047
+     - 178 um
+     - M4, M6
+   * - AXI read (AR, R)
+     - notch vertical, x = 160
+     - 604
+     - 80 um
+     - M4, M6
+   * - AXI write (AW, W, B)
+     - notch horizontal, y = 98
+     - 670
+     - 106 um
+     - M5, M7
+   * - AXI write after the ECO
+     - east below the notch, x = 266
+     - 670
+     - 98 um
+     - M4, M6
+   * - AHB-Lite, clocks, resets, scan
+     - south, y = 0
+     - 132
+     - 266 um
+     - M5, M7
+
+The densest edge is the notch's vertical edge at 7.6 pins per um, a pitch of
+0.13 um, which every third M4 track (0.144 um) and every second M6 track
+(0.128 um) cover about twice over.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Each ``fakeram7_64x256`` is 33.25 by 46.8 um with all its pins on one vertical
+edge on M4, and blocks M1 to M4. The two macros of an array face each other
+across a channel of about 30 um (one mirrored), which carries their 1,040 nets on
+M3, M5 and M7. A pair is about 97 by 47 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - region
+     - contents
+   * - west strip, x 0 to 60
+     - Transport port registers, ingress, response, entry control, the three
+       metadata macros (pins facing east).
+   * - x 62 to 158, north edge
+     - Old-image pair, next to the R pins on the notch's vertical edge.
+   * - x 62 to 158, middle
+     - Payload pair.
+   * - x 62 to 158, south edge
+     - Mask pair.
+   * - south-east region, south edge
+     - Compare pair.
+   * - around the inside corner
+     - Compare engine, with the R port registers along the lower part of the
+       notch's vertical edge.
+   * - south-east region, north-east part
+     - AW, W and B port registers at the east end of the notch's horizontal
+       edge, as near the revised pins on the east edge as the base pins.
+   * - south
+     - Line table and its macro, register block, clock and test pins.
+
+The nearest end of every channel that the compare reads is 50 to 100 um from
+the inside corner, which the wire budget below requires. This is a first
+concept, checked on the congestion map at global placement and global route
+and moved where the inside corner crowds. The flow finds every macro and pin
+group by query.
+
+Clocking
+--------
+
+``clk`` enters at the south and is built as one tree. The macros are clocked on
+their own branch, about 40 ps ahead of the register tree, because each macro
+input needs 50 ps of hold against the 8 ps hold uncertainty. The port registers
+are balanced within the skew allowed at ports. ``hclk`` has a small tree inside
+the register block.
+
+The 512-bit registers that load at most once per operation (array capture
+registers, merge and W registers, response buffer) are clocked through
+``cwe_clock_gate``. Its test enable is ``scan_en``, so every gate is open during
+shift.
+
+The two clocks are asynchronous. Every crossing is a ``cwe_sync`` or held data
+qualified by a synchronized request and acknowledge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - crossing
+     - direction
+     - form
+   * - control set (ENABLE, AXI_ATTR)
+     - hclk to clk
+     - held data, toggle request and acknowledge
+   * - STATUS and counter snapshot
+     - clk to hclk
+     - held data, toggle request and acknowledge
+   * - fabric reset state
+     - hclk to clk
+     - ``cwe_sync``
+   * - core reset state (CORE_IN_RESET)
+     - clk to hclk
+     - ``cwe_sync``
+
+Each crossing is constrained with ``set_max_delay`` of 941 ps and
+``set_false_path -hold``. The reason is written in the SDC. Held data must
+settle before the request that qualifies it is seen, which takes at least two
+cycles of the receiving clock, and one core period is less than that in either
+direction. No ``set_clock_groups`` covers the pair.
+
+Resets
+------
+
+Each domain has a ``cwe_reset_sync`` (asynchronous assertion, two-flip-flop
+synchronous release). In ``test_mode`` its output follows the pin. Every other
+flip-flop resets synchronously, so every one has a scan equivalent.
+
+The handshake flip-flops reset one edge after the synchronizer asserts. To keep
+a port from taking or offering a transfer at that edge, ``req_ready``,
+``rsp_valid``, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+``m_axi_rready`` and ``m_axi_bready`` are ANDed with the core synchronizer's
+output, and ``ahb_readyout`` is held low (``ahb_resp`` stays 0) while the
+fabric synchronizer's output is low.
+
+The AHB address-phase capture registers reset synchronously from the raw
+``hreset_n`` pin. AHB releases HRESETn synchronously to HCLK, so a transfer whose
+address phase ends at the first edge after the release is captured although the
+rest of the register block is still in reset for two edges. ``ahb_readyout``
+stays low until that transfer is served. Without this, another subordinate
+driving ``ahb_ready`` high would let the interconnect take the transfer as done
+while we dropped it.
+
+Each domain's reset state is synchronized into the other. The effects of each
+reset alone are given in the interface note, Resets. The bound from the end of a
+reset to the first accepted header comes from these steps after a core reset:
+
+* core synchronizer release, 2 ``clk`` edges
+* core reset state seen on ``hclk``, up to 3 ``hclk`` edges
+* control set sent, 1 ``hclk`` edge, and seen on ``clk``, up to 3 ``clk`` edges
+* control set applied and ``req_ready`` registered, 2 ``clk`` edges
+* header handshake, 1 ``clk`` edge
+
+The sum is 4 ``hclk`` plus 8 ``clk`` cycles, within the stated 4 ``hclk`` plus
+10 ``clk``. After a fabric reset the count starts at the end of the data phase of
+the write that sets ENABLE, and the same last three steps apply.
+
+Power
+-----
+
+M1 and M2 carry the standard-cell rails. A light M5 strap set ties the rails and
+the macros' M4 supply pins upward, and M8 and M9 carry the grid. The block's
+supply pins are on M9. Signals use M1 to M7 only.
+
+The static drop limit is 2% per rail at SS, 0.63 V, which is 12.6 mV on VDD and
+12.6 mV on VSS. The macros take 8 x 6 + 4 + 3 x 2 = 58 mW, about 92 mA at
+0.63 V. The standard-cell power comes from the workload run's activity. The
+block is closed flat, so the 2% is the block's share, measured from its M9
+supply pins. The drop in the chip's grid above those pins is the chip level's
+share, and the two add.
+
+Scan
+----
+
+Mux-D scan flip-flops replace the functional ones after floorplan, by an odb
+script, because ``scan_replace`` does not work on ASAP7. Chains are stitched by
+location after global placement, 15 on ``clk`` and 1 on ``hclk``, balanced in
+length within each clock. No chain crosses a clock domain, and no chain ends on
+a synchronizer's first stage. The scan ports are in the RTL, with ``scan_out``
+tied low until the chains are stitched. Shift runs at 10 ns on both clocks in
+the ``shift`` mode. The clock gates are open and the reset synchronizers follow
+their pins in test mode.
+
+Timing budget at SS
+-------------------
+
+Of the 941 ps period, 30 ps is setup uncertainty. The 5% derate leaves
+911 / 1.05 = 868 ps, and about 25 ps of flip-flop setup leaves about 840 ps for
+a path. The macros have a typical view only, so their arcs get 10% more:
+240 ps clock to output and 55 ps setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - path
+     - estimate
+     - margin
+   * - line-table decision (macro out, bypass mux, 42-bit compare, outcome,
+       update register)
+     - 600 to 620 ps with setup
+     - about 220 ps
+   * - macro out to compare capture (masked difference, first reduce levels,
+       merge)
+     - 240 + 150 ps of logic
+     - about 400 ps for wire
+   * - port register to pin, revised transport (470 ps)
+     - 395 ps in, 375 ps out
+     - at least 350 ps for wire
+   * - port register to pin, revised AXI write (489 ps)
+     - 377 ps in, 357 ps out
+     - at least 350 ps for wire
+
+The port figures are the period less uncertainty and the external delay,
+divided by the derate, less setup (inputs) or about 45 ps of clock to output
+(outputs). The specification's budgets now are 376 ps for the transport and
+424 ps for AXI, and 470 ps and 489 ps for the revised pin plan. We budget the
+transport and the AXI write ports against the revised figures from the start,
+so that the ECO is mainly a move of pins and a reroute.
+
+The 512-bit buses from the array channels to the compare engine are the longest
+wires. About 400 ps of wire, with the detours that a bus of this width takes
+around the inside corner, holds the compare engine within about 100 um of every
+array channel.
+
+ECO for the revised pin plan
+----------------------------
+
+The revision moves the AXI write channels (AW, W, B, 670 pins) to the east edge
+below the notch with a 489 ps budget, and tightens the transport to 470 ps. The
+clock tree, the macros and every other pin stay frozen, at most 1,500 cells may
+be added, resized or moved, and the netlist stays equivalent to the frozen RTL.
+
+* The frozen RTL and scripts stay as they are, so make rebuilds the base
+  database. The ECO is a script on the routed base. An RTL or test change, if
+  one were needed, would be a patch in ``eco/`` applied to a copy.
+* The script moves the write-channel pins by query to the east edge on M4 and
+  M6, unroutes their nets, inserts repeaters where the new wires need them,
+  resizes the transport port paths, and runs incremental detailed placement and
+  routing.
+* The write-channel port registers already sit at the east end of the notch's
+  horizontal edge, within about 100 um of every new pin. At one repeater for
+  each of the 670 nets, about 830 cells are left for resizing.
+* The revision has its own sign-off configuration with the same limits, a
+  frozen table, and the 470 ps and 489 ps budgets in a form that the base limits
+  do not shadow. Its SDC carries the revised delays from the start.
+
+Verification
+------------
+
+The interface note and a transaction-level reference model come before the RTL.
+The self-checking testbench ``teasel_cwe_tb`` is written from the interface
+note by an author other than the RTL's, and checks every response (status,
+tag, data), every AXI beat and the register values against the model. Host
+memory is a model that returns R and B out of order across IDs with chosen
+latencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - run
+     - stimulus
+     - pass or figure
+   * - ``+test=workload``
+     - Stream at full rate, lines whose sets are free, round trip 248 cycles,
+       a mix of matches and mismatches with a mismatch and a B response often in
+       one cycle. Its activity is used for power.
+     - ``FIGURE cycles_per_op`` 4.0
+   * - ``+test=workload_at_bound``
+     - As above at a round trip of exactly 4 x ``ENTRIES``.
+     - ``FIGURE cycles_per_op_at_bound``, at most 4.125
+   * - ``+test=latency``
+     - Stream full, AXI ready signals high, R beats at every phase of the
+       stream.
+     - ``FIGURE read_to_write_cycles`` at most 7
+   * - ``+test=same_line``
+     - Runs of operations on one line.
+     - Arrival order, ``FIGURE same_line_interval`` at most round trip + 8
+   * - ``+test=set_conflict``
+     - Different lines of one set, back-to-back INSERTs to one set, RELEASE one
+       cycle after an INSERT linking behind it.
+     - No lost waiter, set order, counters
+   * - ``+test=throttle``
+     - Random ``rsp_ready``, ``m_axi_arready``, ``m_axi_awready``,
+       ``m_axi_wready``, gaps in ``req_valid`` and in R and B.
+     - Responses in completion order
+   * - ``+test=axi_errors``
+     - SLVERR, DECERR and EXOKAY on R and B.
+     - Status 2 and 3, zero data for status 2
+   * - ``+test=entries_full``
+     - Long round trip so that every entry is taken, then the last one freed.
+     - No beat lost, every operation completes
+   * - ``+test=enable_between_beats``
+     - ENABLE cleared and set between beats, AXI_ATTR written in flight.
+     - Operations finish, attributes as accepted
+   * - ``+test=core_reset``
+     - Core reset alone in mid-traffic at random phase, access in the first
+       cycle after it, then operations on the same sets.
+     - Nothing taken or offered in reset, header bound, no hang
+   * - ``+test=fabric_reset``
+     - Fabric reset alone in mid-traffic at random phase, AHB transfer whose
+       address phase ends in the first cycle after it.
+     - Operations finish, transfer completes, header bound after the write
+   * - ``+test=registers``
+     - Every register, unmapped and non-word accesses, counters against the
+       snapshot bound.
+     - Values and OKAY with one wait state
+
+The runs together take less than 40 s. The same bench runs on the synthesized
+and routed netlists, with memories starting at all ones. Project scripts add a
+scan shift simulation through every chain and a four-state simulation in which
+no control output is unknown after reset.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models are checked with ``make model`` before the line table's RTL
+is written.
+
+* ``model/cwe_messages.m`` models the messages, with operations, AXI reads and
+  writes that return in any order, and completions. A message that the
+  receiving state does not expect is an error.
+* ``model/cwe_line_table.m`` models the line-table pipeline cycle by cycle, with
+  the valid flip-flops, the macro, the chain flip-flops and only the bypasses and
+  stalls given above.
+
+Both run at the smallest size at which requests collide, which is three entries
+and three lines, two of which share a set. They check that at most one entry of a
+set is between its read and its completion (ownership), that each operation sees
+the line as the previous operation on it left it (data), that a set is served in
+arrival order (order), and that every entry is freed (deadlock). They leave out
+the data width (a line holds a small value), the byte enables, the register
+block, the AXI attributes and the resets. A model that runs past five minutes is
+cut down further and the cut is recorded here. Each counterexample becomes a
+case in a bench run.
+
+The pipeline model rests on these decisions, which the RTL follows.
+
+* INSERT goes first at the decision stage.
+* A RELEASE forwards only its valid-bit change.
+* The registered chain update is bypassed into a RELEASE in the following cycle.
+* An entry is freed only after both its response read and its RELEASE decision.
