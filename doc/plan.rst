@@ -121,11 +121,10 @@ priority when both wait.
      - Set index arrives from the third metadata macro. Successor and tail flag
        are taken from the flip-flops.
    * - t+1
-     - Decision. The set word comes from the macro output, or from the update
-       that the previous decision registered when it went to the same set. The
-       valid bit is bypassed in the same way, which carries a RELEASE's cleared
-       valid bit. The 42-bit line compare and the outcome close in this cycle,
-       and the update is registered at its end.
+     - Decision. The set word comes from the macro output. The valid bit comes
+       from the flip-flops, or is taken as clear when a RELEASE decided in the
+       previous cycle cleared it. The 42-bit line compare and the outcome close
+       in this cycle, and the update is registered at its end.
      - Decision, unless an INSERT takes the stage. Successor and tail flag come
        from the flip-flops, or from the registered chain update of an INSERT
        decided in the previous cycle. With a successor, the successor is ready
@@ -147,9 +146,15 @@ Notes on the pipeline:
 * The case that needs the chain bypass is a RELEASE of entry X decided one cycle
   after an INSERT that linked behind X. Without the bypass the RELEASE would
   read X's old successor (none), clear the valid bit and lose the new waiter.
-* The case that needs the set bypass is an INSERT decided in the cycle after
-  another decision on its set, whose update is registered but not yet in the
-  macro or flip-flops.
+* A set-word bypass between two INSERTs is not built. INSERTs are at least
+  four cycles apart, so the previous INSERT's word is always in the macro
+  before the next read. The pipeline model shows that INSERTs three cycles
+  apart still need no word bypass, and that two cycles apart the macro read
+  meets the write. The line table asserts that INSERTs are at least three
+  cycles apart.
+* LINE_WAITS and SET_CONFLICTS compare the new line with the line of the set's
+  last entry only. A line pending deeper in the chain counts as a set conflict
+  (lines A, B, A on one set give no line wait and two set conflicts).
 * The macro's contents are never read while the set's valid bit is clear, so
   power-up contents and a core reset (which clears the valid bits) need no
   initialization of the macro.
@@ -659,6 +664,31 @@ the data width (a line holds a small value), the byte enables, the register
 block, the AXI attributes and the resets. A model that runs past five minutes is
 cut down further and the cut is recorded here. Each counterexample becomes a
 case in a bench run.
+
+Results of ``make model`` on the committed models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - time
+     - result
+   * - ``cwe_messages.m``, 3 entries
+     - 407,728
+     - 11 s
+     - no error, every operation completes
+   * - ``cwe_line_table.m``, 3 entries, 2 sets
+     - 670
+     - under 1 s
+     - no error, every inserted entry becomes ready
+
+With the chain bypass switched off, the pipeline model fails in seven cycles.
+An entry is taken on a free set, a second INSERT links behind it, and the first
+entry's RELEASE is decided in the next cycle, still reads itself as the tail,
+clears the set and loses the waiter. With an entry freed before its RELEASE is
+decided, the message model reports a RELEASE for a freed entry. The messages
+model at four entries did not finish within five minutes, so it runs at three.
 
 The pipeline model rests on these decisions, which the RTL follows.
 
