@@ -1,0 +1,298 @@
+// Entry bookkeeping: free list, row fill state, read queue, completion queue and release requests.
+module cwe_entry_ctrl #(
+  parameter int ENTRIES = 64
+) (
+  input  logic        clk,
+  input  logic        reset,
+
+  // ALLOCATION
+  output logic        free_valid,
+  output logic [5:0]  free_entry,
+  input  logic        allocate_valid,
+  input  logic [5:0]  allocate_entry,
+  input  logic        rows_written_valid,
+  input  logic [5:0]  rows_written_entry,
+  output logic [63:0] rows_ready,
+
+  // READ QUEUE
+  input  logic        ready_valid,
+  input  logic [5:0]  ready_entry,
+  output logic        read_queue_valid,
+  output logic [5:0]  read_queue_entry,
+  input  logic        read_queue_pop,
+
+  // COMPLETIONS
+  input  logic        write_complete_valid,
+  input  logic [5:0]  write_complete_entry,
+  input  logic [1:0]  write_complete_status,
+  input  logic        compare_complete_valid,
+  input  logic [5:0]  compare_complete_entry,
+  input  logic [1:0]  compare_complete_status,
+  output logic        completion_valid,
+  output logic [5:0]  completion_entry,
+  output logic [1:0]  completion_status,
+  input  logic        completion_pop,
+
+  // RELEASE
+  output logic        release_read,
+  output logic [5:0]  release_read_entry,
+  input  logic        release_grant,
+  input  logic [7:0]  release_set_data,
+  output logic        release_valid,
+  input  logic        release_ready,
+  output logic [5:0]  release_entry,
+  output logic [7:0]  release_set,
+  input  logic        released_valid,
+  input  logic [5:0]  released_entry,
+
+  // RESPONSE ROW READ
+  input  logic        row_read_valid,
+  input  logic [5:0]  row_read_entry,
+
+  output logic [6:0]  in_flight,
+  output logic        idle
+);
+
+  // Entries above ENTRIES are never handed out.
+  localparam logic [63:0] ABSENT_ENTRIES = (ENTRIES >= 64) ? 64'd0 : ~((64'd1 << ENTRIES) - 64'd1);
+
+  function automatic logic [63:0] one_hot(input logic valid, input logic [5:0] index);
+    one_hot = valid ? (64'd1 << index) : 64'd0;
+  endfunction
+
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    lowest_set = 6'd0;
+    for (int i = 63; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_set = 6'(i);
+      end
+    end
+  endfunction
+
+  // ENTRY STATE
+
+  logic [63:0] busy_q;
+  logic [63:0] rows_ready_q;
+  logic [63:0] row_read_q;                     // old image and tag read for the response
+  logic [63:0] released_q;                     // RELEASE past the line table's decision
+  logic [63:0] allocate_bit;
+  logic [63:0] row_read_bit;
+  logic [63:0] released_bit;
+  logic [63:0] row_read_done;
+  logic [63:0] released_done;
+  logic [63:0] freed;
+  logic [63:0] busy_next;
+  logic        free_valid_q;
+  logic [5:0]  free_entry_q;
+
+  assign allocate_bit = one_hot(allocate_valid, allocate_entry);
+  assign row_read_bit = one_hot(row_read_valid, row_read_entry);
+  assign released_bit = one_hot(released_valid, released_entry);
+
+  assign row_read_done = row_read_q | row_read_bit;
+  assign released_done = released_q | released_bit;
+  assign freed = row_read_done & released_done;
+  assign busy_next = (busy_q & ~freed) | allocate_bit | ABSENT_ENTRIES;
+
+  // The next free entry is encoded from the next state. When none is left,
+  // an entry that its release frees in this cycle is offered at once, which
+  // saves a cycle of every entry's life at full load.
+  logic release_frees;
+
+  assign release_frees = released_valid & row_read_q[released_entry];
+  assign free_valid = free_valid_q | release_frees;
+  assign free_entry = free_valid_q ? free_entry_q : released_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy_q <= ABSENT_ENTRIES;
+      rows_ready_q <= 64'd0;
+      row_read_q <= 64'd0;
+      released_q <= 64'd0;
+      free_valid_q <= 1'b0;
+      free_entry_q <= 6'd0;
+    end else begin
+      busy_q <= busy_next;
+      rows_ready_q <= (rows_ready_q & ~allocate_bit) | one_hot(rows_written_valid, rows_written_entry);
+      row_read_q <= row_read_done & ~freed;
+      released_q <= released_done & ~freed;
+      free_valid_q <= !(&busy_next);
+      free_entry_q <= lowest_set(~busy_next);
+    end
+  end
+
+  assign rows_ready = rows_ready_q;
+
+  // IN-FLIGHT COUNT
+  // At most two entries are freed in one cycle, one by its row read and one by its release.
+
+  logic [6:0] in_flight_q;
+  logic       freed_by_row_read;
+  logic       freed_by_release;
+  logic [6:0] in_flight_next;
+
+  assign freed_by_row_read = row_read_valid & released_done[row_read_entry];
+  assign freed_by_release = release_frees;
+  assign in_flight_next = in_flight_q + {6'd0, allocate_valid} - {6'd0, freed_by_row_read} - {6'd0, freed_by_release};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_flight_q <= 7'd0;
+    end else begin
+      in_flight_q <= in_flight_next;
+    end
+  end
+
+  assign in_flight = in_flight_q;
+  assign idle = (in_flight_q == 7'd0);
+
+  // READ QUEUE
+  // Entries become ready in the line table's order and leave in that order.
+  // An empty queue passes the incoming entry straight through.
+
+  logic [5:0] read_memory [64];
+  logic [5:0] read_write_pointer_q;
+  logic [5:0] read_read_pointer_q;
+  logic [6:0] read_count_q;
+  logic       read_empty;
+  logic       read_push;
+
+  assign read_empty = (read_count_q == 7'd0);
+  assign read_queue_valid = !read_empty | ready_valid;
+  assign read_queue_entry = read_empty ? ready_entry : read_memory[read_read_pointer_q];
+  assign read_push = ready_valid & !(read_empty & read_queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (read_push) begin
+      read_memory[read_write_pointer_q] <= ready_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_write_pointer_q <= 6'd0;
+      read_read_pointer_q <= 6'd0;
+      read_count_q <= 7'd0;
+    end else begin
+      if (read_push) begin
+        read_write_pointer_q <= read_write_pointer_q + 6'd1;
+      end
+      if (read_queue_pop & !read_empty) begin
+        read_read_pointer_q <= read_read_pointer_q + 6'd1;
+      end
+      read_count_q <= read_count_q + {6'd0, read_push} - {6'd0, read_queue_pop & !read_empty};
+    end
+  end
+
+  // COMPLETION QUEUE
+  // A write completion and a compare completion in one cycle are queued in that order.
+
+  logic [7:0] completion_memory [64];
+  logic [5:0] completion_write_pointer_q;
+  logic [5:0] completion_read_pointer_q;
+  logic [6:0] completion_count_q;
+  logic [5:0] second_pointer;
+  logic [7:0] write_word;
+  logic [7:0] compare_word;
+  logic [6:0] push_count;
+
+  assign write_word = {write_complete_status, write_complete_entry};
+  assign compare_word = {compare_complete_status, compare_complete_entry};
+  assign second_pointer = write_complete_valid ? completion_write_pointer_q + 6'd1 : completion_write_pointer_q;
+  assign push_count = {6'd0, write_complete_valid} + {6'd0, compare_complete_valid};
+
+  always_ff @(posedge clk) begin
+    if (write_complete_valid) begin
+      completion_memory[completion_write_pointer_q] <= write_word;
+    end
+    if (compare_complete_valid) begin
+      completion_memory[second_pointer] <= compare_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      completion_write_pointer_q <= 6'd0;
+      completion_read_pointer_q <= 6'd0;
+      completion_count_q <= 7'd0;
+    end else begin
+      completion_write_pointer_q <= completion_write_pointer_q + push_count[5:0];
+      if (completion_pop) begin
+        completion_read_pointer_q <= completion_read_pointer_q + 6'd1;
+      end
+      completion_count_q <= completion_count_q + push_count - {6'd0, completion_pop};
+    end
+  end
+
+  assign completion_valid = (completion_count_q != 7'd0);
+  assign completion_entry = completion_memory[completion_read_pointer_q][5:0];
+  assign completion_status = completion_memory[completion_read_pointer_q][7:6];
+
+  // RELEASE
+  // Completed entries wait in a set of flags until the set index has been read
+  // from the metadata. Release order between sets is free, so the lowest flag
+  // goes first, and a new completion goes at once when nothing waits.
+
+  logic [63:0] release_waiting_q;
+  logic        release_stage_q;                // set index read, RELEASE offered
+  logic [5:0]  release_entry_q;
+  logic        release_fresh_q;                // set index on the register file output
+  logic [7:0]  release_set_q;
+  logic        release_pick_valid;
+  logic [5:0]  release_pick;
+  logic        release_stage_free;
+  logic        release_start;
+  logic [63:0] release_waiting_next;
+
+  assign release_pick_valid = (release_waiting_q != 64'd0) | write_complete_valid | compare_complete_valid;
+  assign release_pick = (release_waiting_q != 64'd0) ? lowest_set(release_waiting_q)
+                      : (write_complete_valid ? write_complete_entry : compare_complete_entry);
+  assign release_stage_free = !release_stage_q | release_ready;
+  assign release_read = release_pick_valid & release_stage_free;
+  assign release_read_entry = release_pick;
+  assign release_start = release_read & release_grant;
+
+  assign release_waiting_next = (release_waiting_q
+                                | one_hot(write_complete_valid, write_complete_entry)
+                                | one_hot(compare_complete_valid, compare_complete_entry))
+                              & ~one_hot(release_start, release_pick);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_waiting_q <= 64'd0;
+      release_stage_q <= 1'b0;
+      release_entry_q <= 6'd0;
+      release_fresh_q <= 1'b0;
+      release_set_q <= 8'd0;
+    end else begin
+      release_waiting_q <= release_waiting_next;
+      release_fresh_q <= release_start;
+      if (release_start) begin
+        release_stage_q <= 1'b1;
+        release_entry_q <= release_pick;
+      end else if (release_ready) begin
+        release_stage_q <= 1'b0;
+      end
+      if (release_fresh_q) begin
+        release_set_q <= release_set_data;
+      end
+    end
+  end
+
+  assign release_valid = release_stage_q;
+  assign release_entry = release_entry_q;
+  assign release_set = release_fresh_q ? release_set_data : release_set_q;
+
+  // CHECKS
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(allocate_valid & busy_q[allocate_entry] & !freed[allocate_entry]));
+      assert (!(read_push & (read_count_q == 7'd64)));
+      assert (!(completion_pop & (completion_count_q == 7'd0)));
+      assert (!(row_read_valid & !busy_q[row_read_entry]));
+      assert (!(released_valid & !busy_q[released_entry]));
+    end
+  end
+
+endmodule
