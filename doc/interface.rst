@@ -447,15 +447,16 @@ AHB-Lite subordinate
      - HRESP. Always 0 (OKAY).
 
 A transfer is captured at an ``hclk`` edge where ``ahb_sel``, ``ahb_trans[1]``
-and ``ahb_ready`` are all high. Its data phase has exactly one wait state, so
-``ahb_readyout`` is low in the first data-phase cycle and high in the second.
-The only longer data phase is that of the first transfer after a fabric reset
-(see Resets). IDLE and BUSY transfers, and cycles with no transfer, see
+and ``ahb_ready`` are all high. A write's data phase has no wait state, and a
+read's has exactly one, because the read data is registered (``ahb_readyout`` is
+low in the first data-phase cycle of a read and high in the second). The only
+longer data phase is that of the first transfer after a fabric reset (see
+Resets). IDLE and BUSY transfers, and cycles with no transfer, see
 ``ahb_readyout`` high.
 
 Only word accesses (``ahb_size`` = 2, ``ahb_addr[1:0]`` = 0) to the addresses in
 the register map are decoded. Every other access reads 0, ignores the write and
-completes with OKAY and the same one wait state. A write to a read-only register
+completes with OKAY and the same wait states. A write to a read-only register
 is ignored. A write takes effect at the end of its data phase, so a read that
 follows it returns the new value of a read-write register.
 
@@ -568,18 +569,18 @@ Snapshot staleness
 STATUS (apart from CORE_IN_RESET) and the counters are copied to ``hclk`` by a
 request/acknowledge snapshot that repeats without pause. The core captures every
 field in one cycle, so the fields of one snapshot are consistent with each other.
-A register read returns a snapshot that the core captured at most 10 ``hclk``
-cycles plus 5 ``clk`` cycles (about 30 ns) before the end of the read's data
+A register read returns a snapshot that the core captured at most 18 ``hclk``
+cycles plus 16 ``clk`` cycles (about 60 ns) before the end of the read's data
 phase. A counter event is therefore visible to every read whose data phase ends
 that long or longer after it. Counters never appear to step back, except to 0
 after a core reset.
 
-The bound follows from the loop. The request crosses to ``clk`` in at most 3
-cycles and the core captures at the next edge. The acknowledge crosses back in
-at most 3 ``hclk`` cycles and the copy is loaded at the next edge. A full loop
-is therefore at most 4 ``clk`` plus 4 ``hclk`` cycles. The copy can be one loop
-plus one crossing old when it is read, and the read data register adds one
-``hclk`` cycle, which leaves a cycle of each clock to spare.
+The bound follows from the loop, which is a four-phase handshake. Each of the
+four edges (request up, acknowledge up, request down, acknowledge down) crosses
+a synchronizer in at most 3 cycles of the receiving clock and is answered at the
+next edge, so a loop takes at most 8 ``clk`` plus 8 ``hclk`` cycles. The copy can
+be two loops old when it is read, and the read data register adds one ``hclk``
+cycle, which leaves one ``hclk`` cycle to spare.
 
 Control transfer
 ----------------
@@ -632,6 +633,14 @@ it (``m_axi_arready`` high).
 The read-to-write latency runs from the R handshake edge to the W handshake
 edge of the same operation, with ``m_axi_wready`` high. It is 5 cycles with the
 request stream idle and at most 6 with the stream full, against the limit of 7.
+This holds for R beats spaced as the stream delivers operations, one every four
+cycles or more. Two R beats in consecutive cycles contend for the compare, and
+the second may take up to 8 cycles. Such a burst is contention and is not held
+to the limit.
+
+Responses can run ahead of the stream's consumer. With ``rsp_ready`` low, up to
+``ENTRIES`` + 3 operations can be accepted without a response: every entry, the
+two response buffer slots and one row read in progress.
 
 Ordering
 --------

@@ -635,7 +635,7 @@ latencies.
    * - ``+test=registers``
      - Every register, unmapped and non-word accesses, counters against the
        snapshot bound.
-     - Values and OKAY with one wait state
+     - Values and OKAY, reads with one wait state
 
 The runs together take less than 40 s. The same bench runs on the synthesized
 and routed netlists, with memories starting at all ones. Project scripts add a
