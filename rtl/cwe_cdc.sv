@@ -124,8 +124,8 @@ module cwe_cdc (
   logic send_needed;
   logic send_start;
 
-  assign send_start = !fabric_reset & !control_request & !control_acknowledge_sync & !control_busy
-                    & (send_needed | !control_valid_sync);
+  assign send_start = !fabric_reset & !status_core_in_reset & !control_request & !control_acknowledge_sync
+                    & !control_busy & (send_needed | !control_valid_sync);
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
@@ -135,7 +135,11 @@ module cwe_cdc (
     end else begin
       fabric_active <= 1'b1;
 
-      if (send_start) begin
+      // A set in transit when the core enters reset is withdrawn, because it may
+      // be older than a write made during the reset. The core asks again after it.
+      if (status_core_in_reset) begin
+        control_request <= 1'b0;
+      end else if (send_start) begin
         control_request <= 1'b1;
       end else if (control_acknowledge_sync) begin
         control_request <= 1'b0;

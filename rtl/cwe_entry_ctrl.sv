@@ -49,6 +49,8 @@ module cwe_entry_ctrl #(
   input  logic        row_read_valid,
   input  logic [5:0]  row_read_entry,
 
+  output logic [1:0]  freed_count,
+  output logic        release_freeing,
   output logic [6:0]  in_flight,
   output logic        idle
 );
@@ -143,6 +145,8 @@ module cwe_entry_ctrl #(
     end
   end
 
+  assign freed_count = {freed_by_row_read & freed_by_release, freed_by_row_read ^ freed_by_release};
+  assign release_freeing = release_frees;
   assign in_flight = in_flight_q;
   assign idle = (in_flight_q == 7'd0);
 

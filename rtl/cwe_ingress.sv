@@ -1,5 +1,7 @@
 // Request stream intake: takes an entry per header and writes the four beats into the entry's rows.
-module cwe_ingress (
+module cwe_ingress #(
+  parameter int ENTRIES = 64
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
@@ -11,6 +13,9 @@ module cwe_ingress (
 
   // ENTRY ALLOCATION
   input  logic         accept_enable,
+  input  logic [1:0]   freed_count,
+  input  logic         release_frees,
+  output logic         header_open,           // a header taken at the pin and not yet allocated
   input  logic         free_valid,
   input  logic [5:0]   free_entry,
   output logic         allocate_valid,
@@ -46,32 +51,25 @@ module cwe_ingress (
   output logic         event_accepted
 );
 
-  // PORT REGISTER AND SKID
+  // PORT REGISTER
 
   logic         ready_q;
   logic         input_valid_q;
   logic [511:0] input_data_q;
-  logic         skid_valid_q;
-  logic [511:0] skid_data_q;
   logic [1:0]   arrival_beat_q;                // beat index of the next beat at the pin
+  logic [6:0]   credit_q;                      // free entries not yet claimed by a header at the pin
   logic         take;
-  logic         skid_load;
+  logic         header_take;
+  logic         entry_open;
   logic         head_valid;
   logic [511:0] head_data;
-  logic         pop;
-  logic         input_valid_next;
-  logic         skid_valid_next;
   logic [1:0]   arrival_beat_next;
   logic         input_clk;
-  logic         skid_clk;
 
   assign take = req_valid & ready_q;
-  assign head_valid = input_valid_q | skid_valid_q;
-  assign head_data = skid_valid_q ? skid_data_q : input_data_q;
-  assign skid_load = take & input_valid_q & !skid_valid_q & !pop;
-
-  assign input_valid_next = take | (input_valid_q & !(pop & !skid_valid_q));
-  assign skid_valid_next = skid_load | (skid_valid_q & !pop);
+  assign header_take = take & (arrival_beat_q == 2'd0);
+  assign head_valid = input_valid_q;
+  assign head_data = input_data_q;
   assign arrival_beat_next = take ? arrival_beat_q + 2'd1 : arrival_beat_q;
 
   cwe_clock_gate u_input_gate (
@@ -81,36 +79,27 @@ module cwe_ingress (
     .gated_clk   (input_clk)
   );
 
-  cwe_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
   always_ff @(posedge input_clk) begin
     input_data_q <= req_data;
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= input_data_q;
-  end
+  // ENABLE and the free entries are tested only for a header. The entry is
+  // claimed at the pin handshake, so beats 1 to 3 and the allocation one cycle
+  // later never wait. An entry freed by its release counts at once, one freed
+  // by its response read a cycle later, to keep the ready flop's input short.
+  assign entry_open = (credit_q != 7'd0) | release_frees;
 
-  // The pin is closed to a header while the control set does not allow one,
-  // so a disabled engine holds the stream at the port. A header that waits
-  // for a free entry is taken into the buffer, so that it is accepted in the
-  // cycle in which an entry is freed.
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
       input_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
       arrival_beat_q <= 2'd0;
+      credit_q <= 7'(ENTRIES);
     end else begin
-      ready_q <= !skid_valid_next & ((arrival_beat_next != 2'd0) | accept_enable);
-      input_valid_q <= input_valid_next;
-      skid_valid_q <= skid_valid_next;
+      ready_q <= (arrival_beat_next != 2'd0) | (accept_enable & entry_open);
+      input_valid_q <= take;
       arrival_beat_q <= arrival_beat_next;
+      credit_q <= credit_q + {5'd0, freed_count} - {6'd0, header_take};
     end
   end
 
@@ -129,8 +118,8 @@ module cwe_ingress (
   logic [15:0] header_tag;
 
   assign header_due = head_valid & (beat_q == 2'd0);
-  assign accept = header_due & accept_enable & free_valid & !insert_pending_q;
-  assign pop = accept | (head_valid & (beat_q != 2'd0));
+  assign accept = header_due;
+  assign header_open = header_take | header_due;
 
   assign header_line = head_data[47:6];
   assign header_enables = head_data[127:64];
@@ -143,7 +132,7 @@ module cwe_ingress (
       beat_q <= 2'd0;
       entry_q <= 6'd0;
     end else begin
-      if (pop) begin
+      if (head_valid) begin
         beat_q <= beat_q + 2'd1;
       end
       if (accept) begin
@@ -209,7 +198,8 @@ module cwe_ingress (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(take & input_valid_q & skid_valid_q));
+      assert (!(accept & !free_valid));
+      assert (!(header_take & (credit_q == 7'd0)));
     end
   end
 

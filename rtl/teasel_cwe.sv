@@ -223,6 +223,10 @@ module teasel_cwe #(
   // INTERNAL NETS
 
   logic         req_ready_q;
+  logic [1:0]   freed_count;
+  logic         release_freeing;
+  logic         header_open;
+  logic         entries_idle;
   logic         free_valid;
   logic [5:0]   free_entry;
   logic         allocate_valid;
@@ -302,7 +306,9 @@ module teasel_cwe #(
 
   // INGRESS
 
-  cwe_ingress u_ingress (
+  cwe_ingress #(
+    .ENTRIES (ENTRIES)
+  ) u_ingress (
     .clk                (clk),
     .reset              (core_reset),
     .scan_en            (scan_en),
@@ -310,6 +316,9 @@ module teasel_cwe #(
     .req_ready          (req_ready_q),
     .req_data           (req_data),
     .accept_enable      (core_accept_enable),
+    .freed_count        (freed_count),
+    .release_frees      (release_freeing),
+    .header_open        (header_open),
     .free_valid         (free_valid),
     .free_entry         (free_entry),
     .allocate_valid     (allocate_valid),
@@ -434,9 +443,14 @@ module teasel_cwe #(
     .released_entry          (released_entry),
     .row_read_valid          (row_read_valid),
     .row_read_entry          (row_read_entry),
+    .freed_count             (freed_count),
+    .release_freeing         (release_freeing),
     .in_flight               (core_in_flight),
-    .idle                    (core_idle)
+    .idle                    (entries_idle)
   );
+
+  // A header taken at the pin counts as in flight before its entry is allocated.
+  assign core_idle = entries_idle & !header_open;
 
   // READ ISSUE
 
