@@ -1,0 +1,55 @@
+source flow/settings.tcl
+set_thread_count $threads
+read_db $build/pdn.odb
+read_libraries
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN REPLACEMENT
+# scan_replace has no scan cell mapping for this kit, so each DFFHQN is rebuilt as the SDFH of the
+# same drive, keeping its name and nets. The asynchronous flip-flops of the reset synchronizers stay.
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set tie_master [$db findMaster [lindex $scan_tie 0]]
+set tie [odb::dbInst_create $block $tie_master scan_tie_low]
+set tie_net [odb::dbNet_create $block scan_tie_low]
+[$tie findITerm [lindex $scan_tie 1]] connect $tie_net
+
+set replaced 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+        continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan findITerm $pin] connect $net
+        }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    [$scan findITerm SI] connect $tie_net
+    incr replaced
+}
+puts "scan: $replaced flip-flops replaced"
+
+# Each constant input gets a tie cell of its own, so no tie net spans the block.
+repair_tie_fanout -separation $tie_separation [join $tie_low /]
+repair_tie_fanout -separation $tie_separation [join $tie_high /]
+global_connect
+
+set plain 0
+set scan 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match DFFHQN* $master_name]} { incr plain }
+    if {[string match SDFH* $master_name]} { incr scan }
+}
+puts "scan: $scan scan flip-flops, $plain without scan"
+
+write_db $build/scan.odb

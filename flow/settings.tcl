@@ -1,0 +1,119 @@
+# COMMON
+set design teasel_cwe
+set build build/flow
+set threads 8
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+# The first threshold flavour gives the flip-flops and the clock buffers.
+set vt_flavours {L R SL}
+set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64}
+
+# DFFHQx4 has no scan twin, so every flip-flop must map to DFFHQN.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+proc liberty_files {corner flavour} {
+    global lib_dir
+    set tag [dict get {L LVT R RVT SL SLVT} $flavour]
+    set files {}
+    foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+        lassign [split $group _] kind date
+        lappend files $lib_dir/asap7sc7p5t_${kind}_${tag}_${corner}_nldm_$date
+    }
+    return $files
+}
+
+proc read_libraries {} {
+    global vt_flavours macro_masters lib_dir platform
+    source $platform/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach flavour $vt_flavours {
+        foreach file [liberty_files SS $flavour] { read_liberty -corner slow $file }
+        foreach file [liberty_files FF $flavour] { read_liberty -corner fast $file }
+    }
+    foreach master $macro_masters {
+        read_liberty -corner slow $lib_dir/$master.lib
+        read_liberty -corner fast $lib_dir/$master.lib
+    }
+}
+
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach flavour $vt_flavours {
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    lappend lef_files $platform/lef/$master.lef
+}
+
+# SYNTHESIS
+set synth_period 941
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.898
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set assign_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# FLOORPLAN
+set utilization 0.52
+set macro_area 13853.0
+set notch_width 0.6
+set notch_height 0.45
+set aspect 1.5
+set core_margin 2.16
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set macro_halo 2.0
+set macro_gap 4.0
+set channel 30.0
+set notch_clearance 10.0
+set south_clearance 10.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Macro groups by instance name
+set old_image_macros *u_old_*
+set payload_macros *g_array?2?*
+set mask_macros *g_array?1?*
+set compare_macros *g_array?0?*
+set line_table_macro *u_line_table*
+set metadata_macros *u_meta_*
+
+# Pins: horizontal layers on the upright edges, vertical layers on the level ones.
+set pin_layers_upright {M4 M6}
+set pin_layers_level {M5 M7}
+set pin_depth 0.1
+set pin_corner_keepout 3.0
+
+# Pin plan: ports, edge, and the stretch of that edge as fractions from its west or south end.
+# The notch edges are notch_upright (its vertical edge) and notch_level (its horizontal edge).
+set pin_groups {
+    {req_*}                               west          0.00 0.50
+    {rsp_*}                               west          0.50 1.00
+    {m_axi_r*}                            notch_upright 0.00 0.75
+    {m_axi_ar*}                           notch_upright 0.75 1.00
+    {m_axi_w*}                            notch_level   0.00 0.85
+    {m_axi_aw* m_axi_b*}                  notch_level   0.85 1.00
+    {ahb_* clk hclk rst_n hreset_n scan_en test_mode scan_in* scan_out*} south 0.06 0.60
+}
+
+# SCAN
+set scan_enable_port scan_en
+set scan_tie {TIELOx1_ASAP7_75t_L L}
+set tie_separation 5
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+
+# PLACEMENT
+set place_density 0.62
+set cell_padding 1
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}

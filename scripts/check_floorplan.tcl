@@ -1,0 +1,224 @@
+set settings_files flow/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    set settings_files $::env(CHECK_SETTINGS)
+}
+foreach file $settings_files {
+    source $file
+}
+set failures 0
+
+proc check {passed message} {
+    global failures
+    if {$passed} {
+        puts "PASS $message"
+    } else {
+        puts "FAIL $message"
+        incr failures
+    }
+}
+
+# TARGETS
+set target_utilization 0.52
+set utilization_band 0.02
+set target_sides {
+    req_*      west
+    rsp_*      west
+    m_axi_ar*  notch_upright
+    m_axi_r*   notch_upright
+    m_axi_aw*  notch_level
+    m_axi_w*   notch_level
+    m_axi_b*   notch_level
+    ahb_*      south
+    clk        south
+    hclk       south
+    rst_n      south
+    hreset_n   south
+    scan_en    south
+    test_mode  south
+    scan_in*   south
+    scan_out*  south
+}
+set top_signal_layer 7
+set supply_layer M9
+
+proc first_match {name table} {
+    foreach {patterns value} $table {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $value
+            }
+        }
+    }
+    return ""
+}
+
+proc corners {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc area_um2 {box dbu} {
+    return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+}
+
+# The L is the die's bounding box less the notch, which the flow closes by an obstruction.
+proc outline {block} {
+    set die [$block getDieArea]
+    set notch [[lindex [$block getObstructions] 0] getBBox]
+    return [list $die $notch]
+}
+
+# UTILIZATION AT FLOORPLAN
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $build/floorplan.odb
+set block [[$floorplan getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+lassign [outline $block] die notch
+set area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    set area [expr {$area + double([[$inst getMaster] getArea]) / $dbu / $dbu}]
+}
+set utilization [expr {$area / ([area_um2 $die $dbu] - [area_um2 $notch $dbu])}]
+check [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
+    [format "utilization of the L at floorplan %.1f%% (target %.0f%% +- %.0f)" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_band}]]
+
+# PLACED DESIGN
+read_db $build/placed.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [outline $block] die notch
+set tech [ord::get_db_tech]
+
+# PIN PLAN IN THE SETTINGS
+set plan_misses {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [string map {\\ ""} [$bterm getName]]
+    set planned ""
+    foreach {patterns edge from to} $pin_groups {
+        if {[first_match $name [list $patterns $edge]] ne ""} {
+            set planned $edge
+            break
+        }
+    }
+    if {$planned ne [first_match $name $target_sides]} {
+        lappend plan_misses "$name ($planned)"
+    }
+}
+check [expr {![llength $plan_misses]}] "pin plan in the settings puts every port on its side: [lrange $plan_misses 0 4]"
+
+# PINS ON THEIR SIDES
+set side_misses {}
+set layer_misses {}
+foreach bterm [$block getBTerms] {
+    set name [string map {\\ ""} [$bterm getName]]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply} {
+                if {$layer ne $supply_layer} { lappend layer_misses "$name $layer" }
+                continue
+            }
+            if {[[$box getTechLayer] getRoutingLevel] > $top_signal_layer} {
+                lappend layer_misses "$name $layer"
+            }
+            set side [first_match $name $target_sides]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            switch $side {
+                west { set on [expr {[$box xMin] == [$die xMin] && $y < [$die yMax]}] }
+                south { set on [expr {[$box yMin] == [$die yMin] && $x < [$die xMax]}] }
+                notch_upright { set on [expr {[$box xMax] == [$notch xMin] && $y > [$notch yMin]}] }
+                notch_level { set on [expr {[$box yMax] == [$notch yMin] && $x > [$notch xMin]}] }
+                default { set on 0 }
+            }
+            if {!$on} { lappend side_misses $name }
+        }
+    }
+}
+check [expr {![llength $side_misses]}] "pins on their sides by group: [llength $side_misses] misses [lrange $side_misses 0 4]"
+check [expr {![llength $layer_misses]}] "signal pins on M1 to M$top_signal_layer, supply pins on $supply_layer: [lrange $layer_misses 0 4]"
+
+# ROUTING LAYERS IN THE SETTINGS
+set highest 0
+foreach layer [concat $signal_layers $clock_layers $pin_layers_upright $pin_layers_level] {
+    set highest [expr {max($highest, [[$tech findLayer $layer] getRoutingLevel])}]
+}
+check [expr {$highest <= $top_signal_layer}] "settings route signals no higher than M$top_signal_layer (highest M$highest)"
+
+# MACROS: KEEP-OUTS AND ORIENTATION
+# A macro's pins are on its west edge in R0 and on its east edge when mirrored. In front of them
+# there must be a channel: no other macro within the channel width, and the core, not the die edge.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set halo_misses {}
+set facing_misses {}
+set row_misses {}
+set reach [expr {round(4.0 * $dbu)}]
+foreach inst $macros {
+    set name [string map {\\ ""} [$inst getName]]
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL" || [$halo xMin] < round($macro_halo * $dbu) || [$halo yMin] < round($macro_halo * $dbu)} {
+        lappend halo_misses $name
+    }
+    switch [$inst getOrient] {
+        R0 { set front [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]] }
+        MY { set front [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]] }
+        default { set front "" }
+    }
+    if {$front eq ""} {
+        lappend facing_misses "$name [$inst getOrient]"
+    } else {
+        set blocked [expr {[lindex $front 0] < [$die xMin] || [lindex $front 2] > [$die xMax]}]
+        foreach other $macros {
+            if {$other ne $inst && [overlap [corners [$other getBBox]] $front]} { set blocked 1 }
+        }
+        if {$blocked} { lappend facing_misses $name }
+    }
+    set keep [expr {round($macro_halo * $dbu) - 1}]
+    set keepout [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
+    foreach row [$block getRows] {
+        if {[overlap [corners [$row getBBox]] $keepout]} {
+            lappend row_misses $name
+            break
+        }
+    }
+}
+check [expr {[llength $macros] == 12}] "12 macros placed ([llength $macros])"
+check [expr {![llength $halo_misses]}] "every macro has a halo of $macro_halo um: [lrange $halo_misses 0 4]"
+check [expr {![llength $row_misses]}] "no rows inside a macro keep-out: [lrange $row_misses 0 4]"
+check [expr {![llength $facing_misses]}] "macro pins face a channel: [lrange $facing_misses 0 4]"
+
+# SCAN
+set scan 0
+set plain 0
+set asynchronous 0
+set enable_misses 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL"} { incr enable_misses }
+    } elseif {[string match DFFASRHQN* $master]} {
+        incr asynchronous
+    } elseif {[string match DFF* $master] || [string match SDFL* $master]} {
+        incr plain
+    }
+}
+check [expr {$scan > 0 && $plain == 0}] "every flip-flop but the $asynchronous asynchronous ones is a scan flip-flop ($scan scan, $plain without)"
+check [expr {$enable_misses == 0}] "every scan flip-flop has its scan enable connected ($enable_misses open)"
+
+puts [expr {$failures ? "check_floorplan: $failures failures" : "check_floorplan: passed"}]
+exit [expr {$failures ? 1 : 0}]
