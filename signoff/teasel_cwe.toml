@@ -34,3 +34,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan flip-flops and their chains are added after synthesis, and the RTL ties scan_out low"
+
+# PORTS
+# AHB releases HRESETn synchronously to HCLK, so the pin carries the AHB budget.
+[[timing.port]]
+name = ["hreset_n"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3

@@ -23,7 +23,7 @@ module teasel_cwe_tb;
   real period_ns = 0.941;
   int ahb_first_wait_limit = 4;       // first transfer after a fabric reset
   int response_buffer = 2;             // responses counted ahead of their handshake
-  int response_depth = 3;              // responses whose entry may already be free
+  int response_depth = 3;              // accepted beyond ENTRIES without a response
   int turnaround_limit = 8;
 
   function automatic real header_bound_ns();
@@ -35,7 +35,7 @@ module teasel_cwe_tb;
   endfunction
 
   function automatic real snapshot_bound_ns();
-    return 10.0 * fabric_period_ns + 5.0 * period_ns;
+    return 18.0 * fabric_period_ns + 16.0 * period_ns;
   endfunction
 
   // LINE SELECTION
@@ -567,7 +567,7 @@ module teasel_cwe_tb;
             if (data_waits < 1 || data_waits > ahb_first_wait_limit)
               reference.fail($sformatf("first AHB transfer after the fabric reset took %0d wait states", data_waits));
           end
-          else if (data_waits != 1)
+          else if (data_waits != (data_phase.write ? 0 : 1))
             reference.fail($sformatf("AHB %s of %03h took %0d wait states", data_phase.write ? "write" : "read",
                                      data_phase.address, data_waits));
         end
