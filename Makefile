@@ -14,7 +14,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-.PHONY: all synth floorplan pdn scan global_place place flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: picture all synth floorplan pdn scan global_place place flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place
 
@@ -92,6 +92,10 @@ check-floorplan-bad: $(BUILD)/placed.odb
 		echo "check-floorplan-bad: the wrong pin plan passed"; exit 1; fi
 	@grep -E '^FAIL' $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: refused as expected"
+
+# The README's picture of the placed design.
+picture: $(BUILD)/placed.odb
+	$(OPENROAD) flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -40,6 +40,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,mutants`, 
 | `make flow-ci` | the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and the same check refusing the wrong pin plan in `tests/cases/` |
 | `make model` | the two Murphi models (needs the `rumur` package) |
+| `make picture` | writes `runs/placed.png` from the placed database |
 
 `build/` may be a link to a cache folder, and is never committed.
 
