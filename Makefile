@@ -105,8 +105,8 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD) > $(LOGS)/gds.log 2>&1
-	@$(call run_stage,klayout -zz -rd design_name=teasel_cwe -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" \
-		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -rd allow_empty='fake.*' \
+	@$(call run_stage,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=teasel_cwe -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py,gds_merge)
 	@if grep -E '\[ERROR\]' $(LOGS)/gds_merge.log; then rm -f $@; exit 1; fi
 

@@ -426,9 +426,18 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 Each ``fakeram7_64x256`` is 33.25 by 46.8 um with all its pins on one vertical
-edge on M4, and blocks M1 to M4. The two macros of an array face each other
-across a channel of about 30 um (one mirrored), which carries their 1,040 nets on
-M3, M5 and M7. A pair is about 97 by 47 um.
+edge on M4, and blocks M1 to M4. Over a macro only M6 runs horizontally (M8
+carries the grid), which gives about 690 tracks across a row of the column.
+
+Every array row is written from one side and read from the other, so any
+vertical cut through a row of two macros is crossed by 512 nets whichever way
+the macros face: the write data of the macros east of the cut and the read data
+of those west of it. The orientation decides only where the rest of the traffic
+goes. The three column pairs therefore face east (mirrored), toward the R pins
+and the compare engine, so that the old-image register and the merge sit east
+of the column and their 512-bit buses do not cross it a second time. The
+central channel takes the west macros' pins and the 20 um strip by the notch the
+east macros'.
 
 .. list-table::
    :header-rows: 1
@@ -436,31 +445,36 @@ M3, M5 and M7. A pair is about 97 by 47 um.
 
    * - region
      - contents
-   * - west strip, x 0 to 60
-     - Transport port registers, ingress, response, entry control, the three
-       metadata macros (pins facing east).
-   * - x 62 to 158, north edge
-     - Old-image pair, next to the R pins on the notch's vertical edge.
-   * - x 62 to 158, middle
+   * - west strip, x 0 to 45
+     - Transport port registers, ingress, response, entry control, the line
+       table macro and the three metadata macros (pins facing west).
+   * - column x 53 to 139, north edge
+     - Old-image pair.
+   * - column, middle
      - Payload pair.
-   * - x 62 to 158, south edge
-     - Mask pair.
-   * - south-east region, south edge
-     - Compare pair.
+   * - column, south
+     - Mask pair. The pairs stand one pitch apart with their halos touching.
+   * - corridor, y 2 to 26
+     - Cells only, under the column. It takes the write data to the compare
+       pair without crossing the mask pair.
+   * - strip x 139 to 159
+     - East macros' pins, R port registers and the old-image register.
+   * - south-east region, south-east corner
+     - Compare pair, pins facing west: the west macro toward the gap beside
+       the mask pair, the east macro into a 30 um channel of its own.
    * - around the inside corner
-     - Compare engine, with the R port registers along the lower part of the
-       notch's vertical edge.
+     - Compare engine.
    * - south-east region, north-east part
      - AW, W and B port registers at the east end of the notch's horizontal
        edge, as near the revised pins on the east edge as the base pins.
    * - south
-     - Line table and its macro, register block, clock and test pins.
+     - Register block, clock and test pins.
 
-The nearest end of every channel that the compare reads is 50 to 100 um from
-the inside corner, which the wire budget below requires. This is a first
-concept, checked on the congestion map at global placement and global route
-and moved where the inside corner crowds. The flow finds every macro and pin
-group by query.
+The nearest end of every array's pins is 20 to 100 um from the inside corner,
+which the wire budget below requires. The first concept put each pair's macros
+face to face across a 30 um channel with the compare pair facing the mask pair,
+and overflowed global routing by 31,291 edges; ``runs/routing.rst`` records the
+trials that led here. The flow finds every macro and pin group by query.
 
 Clocking
 --------

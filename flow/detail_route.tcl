@@ -20,18 +20,14 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-# With the global overflow of this floorplan one iteration takes about an hour and leaves over
-# 100,000 violations, so this pass stops after iterations 0 and 1 and lists what is left.
-set first_pass_iterations 1
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $build/route_drc.rpt \
-    -droute_end_iter $first_pass_iterations -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ANTENNAS
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route -output_drc $build/route_drc.rpt \
-        -droute_end_iter $first_pass_iterations -verbose 1
+        -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $build/antennas.rpt
 

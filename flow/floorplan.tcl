@@ -71,20 +71,19 @@ proc put_macro {inst x y orientation {rounding floor}} {
     global macro_halo
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set x [expr {floor($x / 0.432) * 0.432}]
-    set y [expr {[tcl::mathfunc::$rounding [expr {$y / 2.16}]] * 2.16}]
+    set y [expr {[tcl::mathfunc::$rounding [expr {$y / 2.16 + ($rounding eq "floor" ? 1e-6 : -1e-6)}]] * 2.16}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     set halo [expr {round($macro_halo * $dbu)}]
     odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# A pair of 64x256 macros faces each other across its channel: the west one mirrored, pins east.
-proc put_pair {pattern x y {rounding floor}} {
-    global channel
+# A pair of 64x256 macros, west and east, in the given orientations: R0 has its pins west, MY east.
+proc put_pair {pattern x y orientations pair_channel {rounding floor}} {
     lassign [macros_matching fakeram7_64x256 $pattern] west east
     set macro_width [expr {[[$west getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    put_macro $west $x $y MY $rounding
-    put_macro $east [expr {$x + $macro_width + $channel}] $y R0 $rounding
+    put_macro $west $x $y [lindex $orientations 0] $rounding
+    put_macro $east [expr {$x + $macro_width + $pair_channel}] $y [lindex $orientations 1] $rounding
 }
 
 set sram [[ord::get_db] findMaster fakeram7_64x256]
@@ -92,14 +91,24 @@ set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set pair_width [expr {2 * $sram_width + $channel}]
 set column_x [expr {$notch_x - $notch_clearance - $pair_width}]
-set column_bottom [expr {$margin + $south_clearance}]
-set column_top [expr {$height - $margin - $macro_halo - $sram_height}]
 
-# The north pair's halo runs to the core edge, so that no sliver of rows is left above it.
-put_pair $old_image_macros $column_x $column_top ceil
-put_pair $payload_macros $column_x [expr {($column_top + $column_bottom) / 2}]
-put_pair $mask_macros $column_x $column_bottom
-put_pair $compare_macros [expr {($notch_x + $width - $margin - $pair_width) / 2}] $column_bottom
+# The column pairs stack down from the north edge, one pair pitch apart, and the height left under
+# them is a corridor that takes the write data to the compare pair without crossing the mask pair.
+# The north pair's halo runs past the core edge, so that no sliver of rows is left above it.
+set column_top [expr {$height - $margin - $macro_halo - $sram_height}]
+# The pitch rounds down to the 2.16 um grid, so that the halos overlap rather than leave a sliver of
+# rows between the pairs that the power grid cannot strap.
+set pair_pitch [expr {floor(($sram_height + 2 * $macro_halo) / 2.16) * 2.16}]
+put_pair $old_image_macros $column_x $column_top [dict get $pair_orientations old_image] $channel ceil
+set column_top [expr {ceil($column_top / 2.16) * 2.16}]
+put_pair $payload_macros $column_x [expr {$column_top - $pair_pitch}] [dict get $pair_orientations payload] $channel
+set column_bottom [expr {$column_top - 2 * $pair_pitch}]
+put_pair $mask_macros $column_x $column_bottom [dict get $pair_orientations mask] $channel
+
+# The compare pair stands in the south-east corner of the core, fed by the corridor.
+set compare_width [expr {2 * $sram_width + $compare_channel}]
+set compare_x [expr {$width - $margin - $macro_halo - $compare_width}]
+put_pair $compare_macros $compare_x [expr {$margin + $macro_halo}] [dict get $pair_orientations compare] $compare_channel ceil
 
 # The line table and metadata macros stand in the west strip, backs to the array column, pins west.
 set strip_east [expr {$column_x - 2 * $macro_halo - $macro_gap}]
@@ -111,10 +120,11 @@ put_macro $line_macro [expr {$strip_east - $line_width}] $column_bottom R0
 set regfile [[ord::get_db] findMaster fakeregfile_64x64]
 set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile getHeight] / double($dbu)}]
-set y [expr {$column_bottom + $line_height + 2 * $macro_halo + $macro_gap}]
+# The metadata macros stack down from the north edge, with only their halos between them.
+set y [expr {$height - $margin - $macro_halo - $regfile_height}]
 foreach inst [macros_matching fakeregfile_64x64 $metadata_macros] {
     put_macro $inst [expr {$strip_east - $regfile_width}] $y R0
-    set y [expr {$y + $regfile_height + 2 * $macro_halo + $macro_gap}]
+    set y [expr {$y - $regfile_height - 2 * $macro_halo}]
 }
 
 # TAPS

@@ -26,8 +26,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-# The whole route is redone after legalization, in 16 s; the incremental route iterated on the
-# overflow without end.
+# The whole route is redone after legalization. On the first floorplan the incremental route
+# iterated on its overflow without end.
 detailed_placement
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
     -congestion_report_file $build/congestion_repair.rpt -verbose

@@ -65,9 +65,14 @@ set row_height 0.27
 set site_width 0.054
 set macro_halo 2.0
 set macro_gap 4.0
-set channel 30.0
-set notch_clearance 10.0
-set south_clearance 10.0
+# Macro orientation, west and east macro of each pair: R0 has its pins west, MY east. Each array row
+# takes 512 bits across it whatever the orientation, so the column pairs face east, where the R
+# pins and the compare engine are, and the compare pair faces the corridor and its own channel.
+# The central channel then takes one macro's pins, and the strip by the notch the other's.
+set pair_orientations {old_image {MY MY} payload {MY MY} mask {MY MY} compare {R0 R0}}
+set channel 20.0
+set notch_clearance 20.0
+set compare_channel 30.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -164,9 +169,9 @@ set macro_rounds 4
 # carries the grid, and a first global route overflowed on M2, M4 and M6 while M5 and M7 were
 # under a quarter used. The horizontal layers therefore keep less capacity in reserve.
 set route_adjustments {M2 0.20 M3 0.25 M4 0.05 M5 0.25 M6 0.05 M7 0.25}
-# Extra congestion iterations restarted without end on this floorplan (over 20 minutes with 3 or
-# 10 allowed), so the first full pass takes the initial route with its overflow. The overflow
-# sits across the south macro row between the mask and compare pairs (see runs/routing.rst).
-set route_congestion_iterations 0
+# On the committed floorplan the first route leaves about 3,900 overflowed edges in small patches,
+# and 12 extra iterations clear them (runs/routing.rst).
+set route_congestion_iterations 40
+set route_iterations 64
 set antenna_rounds 3
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -132,3 +132,82 @@ compare macro's pins then face a gap of about 14 um to the mask column, less
 than the 30 um channel that the floorplan check asks for, so the column and the
 pair must also move apart before the change can enter the flow. This trial is
 not in the committed flow.
+
+Second floorplan
+----------------
+
+The two trials above moved the overflow but did not remove it, so we counted
+what must cross a row of the column. Every array row is written from the west
+(ingress, or R for the old image from the east) and read toward the other side,
+so a vertical cut through either macro of a pair is crossed by 512 nets in any
+orientation: the write data of the macros east of the cut and the read data of
+those west of it. Over a macro only M6 runs horizontally, about 690 tracks for
+a 46.8 um row at the 0.05 adjustment. A row therefore has room for its own 512
+nets and little else, and the overflow marks the traffic that crosses a row it
+does not belong to. Following the overflowed nets back to their cells (the
+router's congestion report, binned by 15 by 12 um) showed two such streams:
+
+* The compare pair's write data, from the hold register in the west strip,
+  crossing the mask row on its way to the south-east region.
+* The old-image register ``old_q`` (512 bits), which the placer put in the
+  old-image pair's channel at x = 110 um, between the R pins and the macro pins
+  that face it. From there it feeds the masked compare and the merge at the
+  inside corner, across the east old-image or payload macro. The merge
+  multiplexers followed it into the payload channel, so the merged line crossed
+  the east payload macro too.
+
+Five floorplans were judged at a global route of the placed database (no extra
+congestion iterations, 4 threads, ``placed.odb`` of each trial), with the WNS
+read on the global-route parasitics. All stack the column pairs halo to halo
+from the north edge, which leaves a corridor of cells about 24 um high under the
+column for the compare pair's write data, and stack the metadata macros from
+the north edge of the west strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - column pairs
+     - compare pair
+     - placed WNS (ps)
+     - WNS at global route (ps)
+     - overflow
+   * - A
+     - face to face, 30 um channel
+     - pins west, south-east corner, 30 um channel
+     - -27.3
+     - -70.5
+     - 15,561
+   * - B
+     - as A
+     - as A, 20 um channel
+     - -10.9
+     - -94.4
+     - 18,144
+   * - C
+     - as A
+     - as A, level with the mask pair above the corridor
+     - +4.4
+     - -50.7
+     - 23,749
+   * - D
+     - as A
+     - face to face, south-east corner
+     - +0.7
+     - -39.7
+     - 24,979
+   * - E
+     - pins east, 20 um channel, 20 um strip by the notch
+     - as A
+     - -13.4
+     - -88.7
+     - 3,864
+
+In A to D the overflow sat over the east payload and mask macros, where the
+merged line and ``old_q`` crossed. With the column pairs facing east (E), the
+east macros' pins, the R registers and ``old_q`` share the strip by the notch,
+and the merge moves to the inside corner. The overflow fell to an eighth of the
+first floorplan's and is spread in small patches. Trial E is the committed
+floorplan. Its worse estimate at global route comes from the wires that now
+run from the central channel to the corner, which repair after the clock tree
+has to take up.

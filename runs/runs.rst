@@ -121,3 +121,48 @@ Runs
      - not routed
      - 21,955
      - ``routing.rst``
+   * - floorplan trial A: column pairs stacked, corridor, compare pins west
+     - global route of the placed database
+     - -70.5 (placed -27.3)
+     - -6,224
+     - not repaired
+     - 15,561
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - floorplan trial B: A with a 20 um compare channel
+     - global route of the placed database
+     - -94.4 (placed -10.9)
+     - -4,767
+     - not repaired
+     - 18,144
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - floorplan trial C: A with the compare pair level with the mask pair
+     - global route of the placed database
+     - -50.7 (placed +4.4)
+     - -10,057
+     - not repaired
+     - 23,749
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - floorplan trial D: A with the compare pair face to face
+     - global route of the placed database
+     - -39.7 (placed +0.7)
+     - -1,513
+     - not repaired
+     - 24,979
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - floorplan trial E: column pairs facing east (committed)
+     - global route of the placed database
+     - -88.7 (placed -13.4)
+     - -4,065
+     - not repaired
+     - 3,864
+     - not routed
+     - not recorded
+     - ``routing.rst``
