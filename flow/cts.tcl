@@ -105,12 +105,36 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set macro_target [expr {$register_mean - $macro_lead}]
 puts [format "cts: clk register mean %.1f ps, macro target %.1f ps" $register_mean $macro_target]
 
-# Inner nets: driven by a tree buffer and loading only tree buffers.
+# Inner nets: driven by a tree buffer, loading only tree buffers, and reached from the clock port
+# through buffers alone. The subtrees below the clock-gate clones are inner nets too, but their
+# clocks stop with the enable.
+proc ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || ![ungated $net]} continue
     set inner 1
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![string match clkbuf* [[$iterm getInst] getName]]} {

@@ -18,8 +18,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 2.0 -pitch $m9_pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# The stacked vias from M5 to M8 pass V6, whose default arrays break the spacing rule.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stacked vias from M5 to M8 pass V6, whose default arrays break the spacing rule. Their M6
+# and M7 pads run across those layers' direction, where a shape may be at most 0.64 um wide, so
+# an array has at most six rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6 -max_columns 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
@@ -28,7 +30,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters 
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6 -max_columns 6
 
 pdngen
 

@@ -105,8 +105,8 @@ proc port_net {block name} {
 set report [open $build/scan_chains.txt w]
 foreach chain $chains {
     lassign $chain index clock order
-    set scan_in "scan_in\\\[$index\\\]"
-    set scan_out "scan_out\\\[$index\\\]"
+    set scan_in "scan_in\[$index\]"
+    set scan_out "scan_out\[$index\]"
     set previous [port_net $block $scan_in]
 
     foreach inst $order {

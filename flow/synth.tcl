@@ -60,7 +60,6 @@ opt_clean -purge
 # TIES AND ASSIGNMENTS
 setundef -zero
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
 insbuf -buf {*}$assign_buffer
 opt_clean -purge
 check

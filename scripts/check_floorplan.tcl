@@ -299,7 +299,7 @@ foreach clock $scan_clocks count $scan_chain_counts {
 }
 set found_counts [dict create]
 for {set index 0} {$index < $scan_ports} {incr index} {
-    set bterm [$block findBTerm "scan_in\\\[$index\\\]"]
+    set bterm [$block findBTerm "scan_in\[$index\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         lappend chain_misses "scan_in\[$index\] unconnected"
         continue
@@ -326,7 +326,7 @@ for {set index 0} {$index < $scan_ports} {incr index} {
         }
         break
     }
-    if {$kind ne "port" || $found ne "scan_out\\\[$index\\\]"} {
+    if {$kind ne "port" || $found ne "scan_out\[$index\]"} {
         lappend chain_misses "chain $index ends at $kind $found"
         continue
     }

@@ -86,6 +86,43 @@ module = "cwe_regs"
 text = ["default:              read_value = 32'd0;"]
 reason = "the case is reached only with transfer_mapped set, which capture_mapped allows only for indexes 0 to 10, and every one of those has its own arm"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
+reason = "every read and write is of one aligned 64-byte line, so address bits 5:0 are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_wlast"]
+reason = "every burst is one 64-byte INCR beat without lock: LEN 0, SIZE 6, BURST 1, LOCK 0, and WLAST always 1"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_resp"]
+reason = "the register block never signals an AHB error, so HRESP is always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]"]
+reason = "HBURST, HPROT and HMASTLOCK are ignored, and HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_wdata[7]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[23]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "neither writable register (CTRL, AXI_ATTR) has a field in these bits"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "m_axi_bresp[0]", "m_axi_rlast"]
+reason = "bit 1 of RRESP and BRESP alone tells an error (SLVERR, DECERR) from OKAY and EXOKAY, and every read is one beat, so RLAST is not checked"
+
+# EQUIVALENCE
+[[retimed]]
+registers = ["u_ingress.freed_count_q"]
+reason = "synthesis merges it with u_entry_ctrl.freed_count_q, which takes the same freed_count on the same edge and reset"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
