@@ -109,3 +109,27 @@ The gate clones still take a
 buffered subtree of their own from the tree builder, which puts their clocks
 well ahead of the registers. Building the tree with ``-clk_nets`` so that the
 clone nets get no subtree is the next step.
+
+Second floorplan, ungated macro sources
+---------------------------------------
+
+With the macro branch limited to nets of the ungated tree (``runs/signoff.rst``
+tells why), fewer inner nets lie near the arrival that a macro needs. On the
+second floorplan the target was 351.8 ps (40 ps ahead of the registers' mean
+of 391.8 ps), and the picks ranged from 309 ps (``u_meta_line_tag`` write
+clock) to 465 ps (``u_response.u_old_high``). Four metadata clocks and one
+old-image macro arrive after the register mean, so their inputs need hold cells
+instead of the early edge.
+
+The registers themselves spread further than on the first floorplan
+(``make figures DB=build/flow/cts.odb``, placement estimate)::
+
+    FAIL clk registers: insertion min 343.4 max 524.7 mean 405.5 ps over 10025 clock pins, skew 181.3 ps, limit 60 ps
+    FAIL clk macros: insertion min 309.4 max 465.1 mean 385.1 ps over 15 clock pins, offset from the register mean -20.4 ps (mean) and +59.7 ps (latest, u_response.u_old_high.u_macro/clk), must be below 0
+
+The worst setup path after the tree shows what the spread costs. It runs from
+a transport capture register behind a gate clone, whose clock arrives at
+398.6 ps, through the line-table hash and lookup to an AR address register on
+the free tree, whose clock arrives at 355.6 ps, so 43 ps of the -97.9 ps is
+skew. The port registers spread from 360 to 473 ps around a mean of 391 ps.
+Balancing the clone subtrees against the free tree is the next clock step.

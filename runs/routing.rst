@@ -211,3 +211,53 @@ first floorplan's and is spread in small patches. Trial E is the committed
 floorplan. Its worse estimate at global route comes from the wires that now
 run from the central channel to the corner, which repair after the clock tree
 has to take up.
+
+Second floorplan, full pass
+---------------------------
+
+The committed flow (commit ec18365) took trial E through the clock tree and
+global routing at 8 threads. The first global route needed 3 extra iterations
+and the route after repair 4, and both ended without overflow::
+
+    Total          4794019       1353551           28.23%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:01:37
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - cell area (um2)
+   * - detailed placement
+     - -20.7
+     - -0.07
+     - -51.8 (ideal clocks)
+     - 21,032
+   * - clock tree, setup repair
+     - -77.1
+     - -30.1
+     - -108.8
+     - not recorded
+   * - clock tree, hold repair (3,073 cells)
+     - -194.6
+     - -22.5
+     - +0.1
+     - 21,857
+   * - global route, repair
+     - -113.3
+     - -4.83
+     - -5.2
+     - 21,884
+
+Setup repair after the tree spent 759 of its moves without changing the worst
+path (-97.9 ps, from a transport capture register behind a gate clone to an AR
+address register). Hold repair then put two HB4xp67 cells (136 and 140 ps) on
+the stem of the line-table hash, which a later-clocked register needed, and
+that stem also feeds the AR address, so the path fell to -194.6 ps. Repair on
+the global-route parasitics brought it back. The worst path after global route
+runs from the core reset synchronizer through the reset fan-out to the gate
+that holds ``rsp_valid`` low in reset (-113.3 ps against the mean-arrival
+budget). Both come from the clock spread (``clock_tree.rst``), not from the
+floorplan.

@@ -166,3 +166,30 @@ Runs
      - not routed
      - not recorded
      - ``routing.rst``
+   * - second floorplan, placement (ec18365)
+     - detailed placement
+     - -20.7
+     - -69
+     - -51.8 (ideal clocks, macro lead)
+     - not routed
+     - not routed
+     - 21,032
+     - ``routing.rst``
+   * - second floorplan, clock tree repair (ec18365)
+     - clock tree repair
+     - -194.6 after hold repair (-77.1 before)
+     - -22,496
+     - +0.1 (3,073 hold cells)
+     - not routed
+     - not routed
+     - 21,857
+     - ``clock_tree.rst``
+   * - second floorplan, global route (ec18365)
+     - global route and repair
+     - -113.3
+     - -4,831
+     - -5.2
+     - 0 after 3 and 4 extra iterations
+     - not routed
+     - 21,884
+     - ``routing.rst``

@@ -6,27 +6,27 @@ The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) in an L-shaped out
 
 ![Placed design](runs/placed.png)
 
-The picture is the placed design of the first full pass (`runs/placement.rst`): the macro arrays in the west region, the mask and compare pairs along the south edge, and the notch cut out at the north-east.
+The picture is the placed design of the second floorplan (`runs/routing.rst`): the old-image, payload and mask pairs stacked in the west region with their pins facing east, the corridor under them, the compare pair in the south-east corner, and the notch cut out at the north-east.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The first full pass reached GDS with routing overflow across the south macro row, so the floorplan must change before timing and DRC can close. Every known miss is listed in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The second floorplan routes globally without overflow. Timing is not met, mainly because the clock tree spreads the registers by about 180 ps. Every known miss is listed in `signoff/pending` with its figure, and `runs/signoff.rst` records the whole sign-off run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS | placed WNS +4.6 ps (ideal clocks, 80 ps gate and 40 ps macro leads modelled); after global-route repair WNS -79.4 ps, TNS -2.4 ns, hold +1.3 ps (estimates, propagated clocks) | `make place`, `make global_route`, commit 893c190 flow; `runs/placement.rst`, `runs/routing.rst` |
-| cells | about 46,000 planned | 40,528 after synthesis (macros included); 46,645 at the clock tree (taps and fill not counted) | `make synth`, `make figures DB=build/flow/cts.odb`, commit 893c190 |
-| utilization of the core L at floorplan | 52% | 52.2% (outline 265.7 x 177.1 um) | `make floorplan`, commit 893c190 |
-| SLVT share | at most 28% of cells | 0.8% at the clock tree | `make figures DB=build/flow/cts.odb`, commit 893c190 |
-| rate at the round-trip bound | 4.0 cycles per operation | 4.010 (open) | bench `+test=workload`, commit 893c190 |
-| rate at a round trip of 4 x ENTRIES | reported only | 4.114 cycles per operation | bench `+test=workload_at_bound`, commit 893c190 |
-| last R beat to first W beat | at most 7 cycles | 5 (9 with R beats bunched) | bench `+test=latency`, commit 893c190 |
-| interval between completions on one line | one round trip plus turnaround | 50 cycles at a 45-cycle round trip | bench `+test=same_line`, commit 893c190 |
-| coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, commit 893c190 |
-| mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit 893c190 |
-| clock skew at registers | within the port window | 120 to 167 ps over all clk registers (estimate at the clock tree) | `make figures DB=build/flow/cts.odb` |
-| routing | no overflow, no DRC | 31,291 overflowed global-route edges; 135,161 violations after one detailed-route iteration (open) | `make global_route`, `make detail_route`, `runs/routing.rst` |
-| IR drop, power, hold at FF, DRC, LVS | see the limits | the whole sign-off run on the first-pass GDS is recorded in `runs/signoff.rst` once it has run | `signoff run signoff/teasel_cwe.toml` |
+| core clock | 941 ps at SS | placed WNS -20.7 ps, TNS -69 ps (ideal clocks, gate and macro leads modelled); after the clock tree and hold repair WNS -194.6 ps; after global-route repair WNS -113.3 ps, TNS -4.83 ns, hold -5.2 ps (estimates, propagated clocks) | `make place`, `make cts_repair`, `make global_route`, commit ec18365 flow; `runs/routing.rst` |
+| cells | about 46,000 planned | 40,528 after synthesis (macros included); 46,541 at the clock tree (taps and fill not counted) | `make synth`, `make figures DB=build/flow/cts.odb`, commit ec18365 |
+| utilization of the core L at floorplan | 52% | 52.2% (outline 265.7 x 177.1 um) | `make floorplan`, commit ec18365 |
+| SLVT share | at most 28% of cells | 1.0% at the clock tree | `make figures DB=build/flow/cts.odb`, commit ec18365 |
+| rate at the round-trip bound | 4.0 cycles per operation | 4.010 (open) | bench `+test=workload`, `signoff run --only bench`, commit ec18365 |
+| rate at a round trip of 4 x ENTRIES | reported only | 4.114 cycles per operation | bench `+test=workload_at_bound`, commit ec18365 |
+| last R beat to first W beat | at most 7 cycles | 5 (9 with R beats bunched) | bench `+test=latency`, commit ec18365 |
+| interval between completions on one line | one round trip plus turnaround | 50 cycles at a 45-cycle round trip | bench `+test=same_line`, commit ec18365 |
+| coverage | 90% of lines and branches | 100% (562 of 562) and 100% (271 of 271), three exclusions with reasons | `signoff run --only coverage`, commit ec18365 |
+| mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit ec18365 |
+| clock skew at registers | within the port window | 181 ps over all clk registers (343 to 525 ps, estimate at the clock tree); port registers 360 to 473 ps around a mean of 391 ps (open) | `make figures DB=build/flow/cts.odb`, commit ec18365 |
+| global routing | no overflow | 0 overflowed edges after 3 extra iterations, and 0 after 4 on the repaired placement (first floorplan: 31,291) | `make global_route`, commit ec18365; `runs/routing.rst` |
+| detailed routing, DRC, LVS, IR drop, power, hold at FF | see the limits | the first detailed route of the second floorplan is recorded in `runs/routing.rst`; the whole sign-off run on its GDS in `runs/signoff.rst` | `make detail_route`, `signoff run signoff/teasel_cwe.toml`; `runs/signoff.rst` |
 
 The macros have typical-only timing views, so every slack figure is an estimate.
 
