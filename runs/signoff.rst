@@ -61,3 +61,22 @@ filled that with a column of 20 cuts, whose M6 pad (0.054 by 1.536 um) is
 wider than M6 allows across its direction. The arrays now have at most six
 rows (about 0.42 um). The V7 enclosure markers sit on the same stacks; whether
 the shorter arrays clear them is left to the next deck run.
+
+Logic checks on the second floorplan
+------------------------------------
+
+The logic checks ran again on the netlist of the second floorplan after global
+routing and repair, written by the final stage from ``global_route.odb``
+(commit 2864842 flow, ``--only size,equiv,rtl,structure,crossings,gatesim``,
+6 cores). Detailed routing adds only fill, so this is the netlist that the
+routed database carries. Every one passed::
+
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  crossings    7 of 7 items passed, 123 s
+    PASS  gatesim      24 of 24 items passed, 266 s
+    PASS  rtl          6 of 6 items passed, 349 s
+
+The gate-level runs of the bench pass on the synthesized and on this netlist,
+and the macro clock pins now match the RTL.
