@@ -40,7 +40,7 @@ $(eval $(call inputs,place,$(BUILD)/stitch.odb flow/place.tcl constraints/teasel
 $(eval $(call inputs,cts,$(BUILD)/placed.odb flow/cts.tcl constraints/teasel_cwe_func.sdc,COMMON|SCAN|PLACEMENT|CLOCK PLAN|CLOCK TREE))
 $(eval $(call inputs,cts_repair,$(BUILD)/cts.odb flow/cts_repair.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK PLAN|CLOCK TREE))
 $(eval $(call inputs,global_route,$(BUILD)/cts_repaired.odb flow/global_route.tcl constraints/teasel_cwe_func.sdc,COMMON|SCAN|PLACEMENT|CLOCK PLAN|CLOCK TREE|ROUTING))
-$(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl,COMMON|PLACEMENT|ROUTING))
+$(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,final,$(BUILD)/route.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
 
 # STAGES

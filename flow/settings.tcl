@@ -172,6 +172,11 @@ set route_adjustments {M2 0.20 M3 0.25 M4 0.05 M5 0.25 M6 0.05 M7 0.25}
 # On the committed floorplan the first route leaves about 3,900 overflowed edges in small patches,
 # and 12 extra iterations clear them (runs/routing.rst).
 set route_congestion_iterations 40
-set route_iterations 64
+
+# DETAILED ROUTE
+# On the second floorplan the first iteration took 54 minutes and left 26,626 violations, and the
+# second went slower still, so this pass stops after the first iteration (they count from 0) and
+# takes its result through to GDS and the sign-off run (runs/routing.rst).
+set route_iterations 0
 set antenna_rounds 3
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -261,3 +261,27 @@ runs from the core reset synchronizer through the reset fan-out to the gate
 that holds ``rsp_valid`` low in reset (-113.3 ps against the mean-arrival
 budget). Both come from the clock spread (``clock_tree.rst``), not from the
 floorplan.
+
+Detailed routing of the second floorplan
+----------------------------------------
+
+Detailed routing with up to 64 iterations (8 threads) finished its first
+iteration after 54 minutes with 26,626 violations, a fifth of the first
+floorplan's 135,161, at a peak of 23.1 GB::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      2      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    460      0    260      0     13      0      8      0
+    EOL                  0   1157      0    294      0    273      0     29      0     10      0      0
+    Metal Spacing       44   1086      0   1251      0    636      0    157      0     64      0     38
+    Short                0   2767    121    783     11    804     26    137      1     27      0      1
+    [INFO DRT-0267] cpu time = 06:53:56, elapsed time = 00:54:10, memory = 21607.41 (MB), peak = 23099.08 (MB)
+
+(The table is the router's count at the end of the iteration's last step. The
+iteration's total, with markers that the table leaves out, was 26,626.) Most of
+them are on M2 and M3, where cells meet the array pins. The second iteration
+reached 20% after 16 minutes, slower than the first, so a converged route would
+not have left time for the whole sign-off run in this pass. The pass was stopped
+and the flow now stops after the first iteration (``route_iterations`` 0 in the
+detailed-route settings), so that its result goes through to GDS and the
+sign-off run, and the violations are listed with their places.
