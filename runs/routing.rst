@@ -274,12 +274,12 @@ floorplan's 135,161, at a peak of 23.1 GB::
     CutSpcTbl            0      0      0      0    460      0    260      0     13      0      8      0
     EOL                  0   1157      0    294      0    273      0     29      0     10      0      0
     Metal Spacing       44   1086      0   1251      0    636      0    157      0     64      0     38
+    Recheck             26   4032      0   2754      0    876      0    139      0     19      0      1
     Short                0   2767    121    783     11    804     26    137      1     27      0      1
+    eolKeepOut           0   5889      0   1005      0   1265      0    132      0     28      0      0
     [INFO DRT-0267] cpu time = 06:53:56, elapsed time = 00:54:10, memory = 21607.41 (MB), peak = 23099.08 (MB)
 
-(The table is the router's count at the end of the iteration's last step. The
-iteration's total, with markers that the table leaves out, was 26,626.) Most of
-them are on M2 and M3, where cells meet the array pins. The second iteration
+Most of them are on M2 and M3, where cells meet the array pins. The second iteration
 reached 20% after 16 minutes, slower than the first, so a converged route would
 not have left time for the whole sign-off run in this pass. The pass was stopped
 and the flow now stops after the first iteration (``route_iterations`` 0 in the
