@@ -133,3 +133,26 @@ a transport capture register behind a gate clone, whose clock arrives at
 the free tree, whose clock arrives at 355.6 ps, so 43 ps of the -97.9 ps is
 skew. The port registers spread from 360 to 473 ps around a mean of 391 ps.
 Balancing the clone subtrees against the free tree is the next clock step.
+
+Leaf sources chosen by arrival (trial)
+--------------------------------------
+
+A trial script, not in the flow, took the clock-tree database of the second
+floorplan and moved each movable clock unit to another source net of the
+ungated tree, chosen by measured arrival as the macro branch does: the clock
+pin of every gate clone, and the input of every leaf buffer of the free
+registers (those only onto inner nets, so that no loop forms). A unit moved
+when its registers' mean arrival lay more than 15 ps from the mean of all clk
+registers, and the picks were measured again in each of four rounds
+(placement estimate, clock wires on M5)::
+
+    registers          before        after four rounds
+    mean (ps)          405.4         425.7
+    1% to 99% (ps)     360 to 519    377 to 457
+    min to max (ps)    343 to 525    347 to 550
+
+227, 219, 177 and 160 units moved in the four rounds. The bulk of the spread
+halved, but with no limit on the pins that one net may take, a few nets took
+too many and their registers arrived later than before. A limit per source net
+and a buffer for each moved unit, as the macro branch has, are what the flow
+stage needs. This is the next clock step.
