@@ -193,3 +193,12 @@ Runs
      - not routed
      - 21,884
      - ``routing.rst``
+   * - second floorplan, first routed pass (b56a506)
+     - one detailed-route iteration, final, GDS, whole sign-off run
+     - -59.7 at SS (-32.9 reg to reg; shift mode -492)
+     - -2,364 (reg to reg)
+     - -14.8 at FF
+     - 0
+     - 16,647 router markers (26,626 in the router's count), 925 judged deck markers, 1,784 shorts
+     - 7,862 cells and 13,853 macros
+     - ``routing.rst``, ``signoff.rst``

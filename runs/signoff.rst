@@ -80,3 +80,83 @@ routed database carries. Every one passed::
 
 The gate-level runs of the bench pass on the synthesized and on this netlist,
 and the macro clock pins now match the RTL.
+
+Whole run on the first routed pass
+----------------------------------
+
+The whole sign-off ran on the second floorplan's first routed pass (commit
+b56a506 flow: one detailed-route iteration with 26,626 router violations, fill,
+final database, GDS and views), with ``signoff run signoff/teasel_cwe.toml -j 12
+--record``, in about 28 minutes. Its last line::
+
+    SIGNOFF FAIL teasel_cwe (not signed off): 20 passed; failed: ir, electrical; open: routing, drc, lvs, slack, clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, structure,
+crossings, equiv, rtl, placement, macros, grid, power, parasitics, corners, sdc,
+constrained and exceptions. The figures are in ``runs/signoff.csv``, which the
+command wrote. The macros have typical-only views, so the timing, power and IR
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - slack
+     - open
+     - setup at SS -59.7 ps (rsp_valid from the core reset synchronizer), -32.9 ps
+       reg to reg with 308 endpoints missing by 2.36 ns in all; hold at FF
+       -14.8 ps (63 endpoints), at TT -4.0 ps (1); shift mode -492 ps from
+       ``hreset_n`` to ``ahb_readyout``
+   * - clocks
+     - open
+     - port registers up to 90.6 ps from their mean (limit 47 ps), skew 148 ps,
+       clock-pin slew 75.8 ps at TT on 27 pins (limit 60 ps)
+   * - electrical
+     - fail
+     - 47 pins over 250 ps of slew at SS, worst 317 ps
+   * - ir
+     - fail
+     - 12.0% on VSS, 11.8% on VDD (75.7 mV) at ``u_meta_enables``
+   * - power
+     - pass
+     - 127.1 mW at SS, of which 103.1 mW are the specification's macro powers
+       (workload of 6,647 ns at 941 ps)
+   * - routing
+     - open
+     - 16,647 markers of the router's checker
+   * - drc
+     - open
+     - 925 markers in judged rules on 98 of 486 windows, 34,177 in rules that
+       stock blocks also break
+   * - lvs
+     - open
+     - 1,784 shorts
+   * - goals
+     - open
+     - 4.010 cycles per operation against 4.0
+
+The routing, DRC and LVS misses are those of a route stopped after one
+iteration. The power-grid via pads, which broke M6.W.2 112 times on the first
+database, no longer appear. The timing misses and the port skew follow from the
+clock spread, except two that need their own fixes: the shift-mode path from
+``hreset_n`` through the fabric reset synchronizer's asynchronous clear to
+``ahb_readyout`` (both ports carry 5 ns in shift mode, so a feed-through has no
+time), and the slew misses, since no repair runs after detailed routing. The IR
+drop sits on the metadata macros, which are 8.36 um wide while the macro grid's
+M5 straps stand 5.4 um apart, so each takes its 2 mW through one or two straps
+and their stacked vias.
+
+The project's own checks on the same database all passed::
+
+    scan-flush: PASS 16 chains (15 on clk, 1 on hclk), 10353 flip-flops, lengths 330 to 669, each scan_out shows the pattern after exactly its length with its parity (build/flow/final.v)
+    reset-sim: PASS 2698 samples known over 96 clk cycles after reset
+    PASS SLVT share 4.3% (2156 of 49995 standard cells, taps and fill not counted), limit 28%
+    PASS utilization of the L core 59.2%, limit 70% (7862 um2 of cells and 13853 um2 of macros over a core of 36661 um2, 56.3% of the die, taps and fill not counted)
+    PASS cell count 49995 against the planned 46000, +8.7%, limit +-25% (taps and fill not counted)
+
+except the clock figures of ``make figures DB=build/flow/final.odb``::
+
+    FAIL clk registers: insertion min 335.4 max 492.1 mean 389.5 ps over 10025 clock pins, skew 156.6 ps, limit 60 ps (slow corner, extracted)
+    FAIL clk macros: insertion min 283.1 max 439.8 mean 355.0 ps over 15 clock pins, offset from the register mean -34.5 ps (mean) and +50.3 ps (latest, u_response.u_old_high.u_macro/clk), must be below 0

@@ -4,17 +4,17 @@ Teasel-CWE is the conditional write-if-match engine of an RDMA NIC's responder. 
 
 The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) in an L-shaped outline with 12 SRAM macros, and is to be revised by ECO for the top level's new pin plan.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The picture is the placed design of the second floorplan (`runs/routing.rst`): the old-image, payload and mask pairs stacked in the west region with their pins facing east, the corridor under them, the compare pair in the south-east corner, and the notch cut out at the north-east.
+The picture is the first routed pass of the second floorplan (`runs/routing.rst`): the old-image, payload and mask pairs stacked in the west region with their pins facing east, the corridor under them, the compare pair in the south-east corner, and the notch cut out at the north-east.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The second floorplan routes globally without overflow. Timing is not met, mainly because the clock tree spreads the registers by about 180 ps. Every known miss is listed in `signoff/pending` with its figure, and `runs/signoff.rst` records the whole sign-off run.
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The second floorplan routes globally without overflow, and its first routed pass (one detailed-route iteration) went through GDS, the views and the whole sign-off run, which ends SIGNOFF FAIL: 20 checks pass, IR drop and slew fail, and routing, DRC, LVS, slack, clocks and the rate goal are open. Timing is not met mainly because the clock tree spreads the registers by about 150 ps. Every known miss is listed in `signoff/pending` with its figure, and `runs/signoff.rst` records the run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS | placed WNS -20.7 ps, TNS -69 ps (ideal clocks, gate and macro leads modelled); after the clock tree and hold repair WNS -194.6 ps; after global-route repair WNS -113.3 ps, TNS -4.83 ns, hold -5.2 ps (estimates, propagated clocks) | `make place`, `make cts_repair`, `make global_route`, commit ec18365 flow; `runs/routing.rst` |
+| core clock | 941 ps at SS, hold also at FF | sign-off on the first routed pass: setup -59.7 ps at SS (-32.9 ps reg to reg, 308 endpoints, -2.36 ns), hold -14.8 ps at FF; shift mode -492 ps on `hreset_n` to `ahb_readyout` (open); placed WNS -20.7 ps, after global-route repair -113.3 ps (estimates) | `make signoff` stages and `signoff run`, commit b56a506 flow; `runs/signoff.rst`, `runs/routing.rst` |
 | cells | about 46,000 planned | 40,528 after synthesis (macros included); 46,541 at the clock tree (taps and fill not counted) | `make synth`, `make figures DB=build/flow/cts.odb`, commit ec18365 |
 | utilization of the core L at floorplan | 52% | 52.2% (outline 265.7 x 177.1 um) | `make floorplan`, commit ec18365 |
 | SLVT share | at most 28% of cells | 1.0% at the clock tree | `make figures DB=build/flow/cts.odb`, commit ec18365 |
@@ -24,9 +24,13 @@ The design is **not signed off**. The RTL, testbench, models and the whole flow 
 | interval between completions on one line | one round trip plus turnaround | 50 cycles at a 45-cycle round trip | bench `+test=same_line`, commit ec18365 |
 | coverage | 90% of lines and branches | 100% (562 of 562) and 100% (271 of 271), three exclusions with reasons | `signoff run --only coverage`, commit ec18365 |
 | mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit ec18365 |
-| clock skew at registers | within the port window | 181 ps over all clk registers (343 to 525 ps, estimate at the clock tree); port registers 360 to 473 ps around a mean of 391 ps (open) | `make figures DB=build/flow/cts.odb`, commit ec18365 |
+| clock skew at registers | port registers within 5% (47 ps) of their mean; clock-pin slew 60 ps at TT | port registers up to 90.6 ps from the mean, skew 148 ps, clock-pin slew 75.8 ps (open) | `signoff run`, commit b56a506 flow |
 | global routing | no overflow | 0 overflowed edges after 3 extra iterations, and 0 after 4 on the repaired placement (first floorplan: 31,291) | `make global_route`, commit ec18365; `runs/routing.rst` |
-| detailed routing, DRC, LVS, IR drop, power, hold at FF | see the limits | the first detailed route of the second floorplan is recorded in `runs/routing.rst`; the whole sign-off run on its GDS in `runs/signoff.rst` | `make detail_route`, `signoff run signoff/teasel_cwe.toml`; `runs/signoff.rst` |
+| detailed routing, DRC, LVS | clean | one iteration only: 16,647 router markers, 925 judged deck markers, 1,784 shorts (open) | `make detail_route`, `signoff run`, commit b56a506 flow |
+| static IR drop | 2% per rail with the macro powers | 12.0% (VSS), 11.8% (VDD) at the metadata macros (fail) | `signoff run`, commit b56a506 flow (estimate: typical-only macro views) |
+| power | reported | 127.1 mW at SS, 103.1 mW of it the macro powers (estimate) | `signoff run`, commit b56a506 flow |
+| slew | 250 ps (SDC) | 47 pins over at SS, worst 317 ps (fail) | `signoff run`, commit b56a506 flow |
+| scan shift, reset simulation | every chain, no unknown control output | 16 chains of 330 to 669 flip-flops shift; 2,698 samples known | `make scan-flush`, `make reset-sim`, commit b56a506 flow |
 
 The macros have typical-only timing views, so every slack figure is an estimate.
 
