@@ -279,7 +279,29 @@ floorplan's 135,161, at a peak of 23.1 GB::
     eolKeepOut           0   5889      0   1005      0   1265      0    132      0     28      0      0
     [INFO DRT-0267] cpu time = 06:53:56, elapsed time = 00:54:10, memory = 21607.41 (MB), peak = 23099.08 (MB)
 
-Most of them are on M2 and M3, where cells meet the array pins. The second iteration
+Most of them are on M2 and M3. Binned by 15 by 12 um from ``route_drc.rpt`` of
+the rerun (whose first iteration gave the same count), they lie over the cell
+areas: the west strip, the central channel, the strip by the notch, the corridor
+and the compare engine's region, and few over the macros::
+
+     168     .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+     156    82   17    2    1    2    2   11    .    .  203   72    .    .    .    .    .    .    .
+     144   248  100    2    .    .    3  153    .    .  338  510    .    .    .    .    .    .    .
+     132   253   49   51  120    2   24  237    5    2  417  665    .    .    .    .    .    .    .
+     120   275  179   27   15    .   12  268   14    3  270  523    .    .    .    .    .    .    .
+     108   215  317   43   99    1   29  181    1    3  177  514    .    .    .    .    .    .    .
+      96   197  213    8    9    .   10  268    .    1  443  566   19   12   12   12    8    8    8
+      84   199  216   32   12    .   43  283    2    1  248  503  351  379  350  456  388  219  107
+      72   237  116  188   64    3   79  361   10    9  362  471  396  193  261  242  207   21    .
+      60   304  184    1   23    .   37  251    2    .   43  114  103  144  439  346  314    .    .
+      48   290  221    .   40    .   21   68    1    .   47    4   55   43  276  270   37    .    .
+      36   235  175    .   52    .   14  226    4    .  172  199    .    .   18  104    .    .    .
+      24   361   78   48   80   39   59  283   77   40  399  183    .    .   24   77    .    .    .
+      12    80   15  186  274  263  288  329  262  123  207  205    .    .    5   58    .    .    .
+       0   104    .    5  117  199  380  200  332    8   91  185  101   71   94  237   42    .    .
+       x     0   15   30   45   60   75   90  105  120  135  150  165  180  195  210  225  240  255
+
+The second iteration
 reached 20% after 16 minutes, slower than the first, so a converged route would
 not have left time for the whole sign-off run in this pass. The pass was stopped
 and the flow now stops after the first iteration (``route_iterations`` 0 in the
