@@ -56,6 +56,8 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | `make model` | the two Murphi models (needs the `rumur` package) |
 | `make picture` | writes `runs/routed.png` from the routed database, or `runs/placed.png` before routing |
 
+Detailed routing currently stops after its first iteration (`route_iterations` in the DETAILED ROUTE section of `flow/settings.tcl`), so that a pass reaches GDS and the sign-off run in about three hours on 8 threads; raise it for a converged route.
+
 `build/` may be a link to a cache folder, and is never committed.
 
 ## Tools
