@@ -4,6 +4,20 @@ read_db $build/route.odb
 read_libraries
 set block [ord::get_db_block]
 
+# NET NAMES
+# The tree stage names each new driver's net after the driver (clkleaf_clk_59 and so on). A parasitic
+# node of such a net, clkleaf_clk_59:68, then reads as a pin of the instance, and the reader drops it
+# (STA-1652). Such nets get a suffix before extraction.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "route_repair: $renamed nets renamed"
+
 # EXTRACTION
 # As in the final stage, so that repair sees the sign-off parasitics of the routed wires.
 foreach {layer ohms} $via_resistance {
@@ -25,8 +39,7 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # STATE BEFORE REPAIR
-# Each cell's master and place, and each net's pins, so that the nets that repair touches can be
-# found afterwards.
+# Each cell's master and place, so that the cells that repair adds or resizes can be found.
 proc cell_state {block} {
     set state [dict create]
     foreach inst [$block getInsts] {
@@ -35,31 +48,21 @@ proc cell_state {block} {
     return $state
 }
 
-proc net_state {block} {
-    set state [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-    }
-    return $state
-}
-
 remove_fillers
 set cells_before [cell_state $block]
-set nets_before [net_state $block]
 
 # REPAIR
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # LEGALIZATION
 # Only the new and resized cells may move.
@@ -82,30 +85,22 @@ foreach inst [$block getInsts] {
 }
 
 # REROUTE
-# Every net whose pins changed, or that reaches a cell that moved, loses its wires and is routed again.
-set cells_after [cell_state $block]
-set nets_after [net_state $block]
-set rerouted 0
+# Every signal wire is removed and the whole design is routed again from a new global route.
+# Rerouting only the nets that repair touched, with the incremental global route started in this
+# session, left new pins outside the guides: the detailed router then stopped at its first
+# iteration with 1,769 connectivity breaks (runs/routing.rst). A new global route of every net
+# gives guides that agree with the legalized cells, at the cost of a whole detailed route.
+set destroyed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
-    if {!$dirty} {
-        foreach iterm [$net getITerms] {
-            set cell [[$iterm getInst] getName]
-            if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} {
-                set dirty 1
-                break
-            }
-        }
-    }
-    if {$dirty && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        incr destroyed
     }
 }
-puts "route_repair: [llength $changed] cells added or resized, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $build/congestion_route_repair.rpt
+puts "route_repair: [llength $changed] cells added or resized, $destroyed nets unrouted"
+pin_access
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $build/congestion_route_repair.rpt -verbose
 
 set fillers {}
 foreach flavour $vt_flavours {
