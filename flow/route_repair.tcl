@@ -31,7 +31,6 @@ set ::clock_tree_built 1
 read_sdc constraints/teasel_cwe_func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
-unset_dont_use [get_lib_cells $hold_cells]
 unset_case_analysis [get_ports $scan_enable_port]
 report_worst_slack -max
 report_worst_slack -min
@@ -59,7 +58,11 @@ foreach {layer adjustment} $route_adjustments {
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
+# The delay cells are free for hold repair alone. With them free from the start, slew repair used
+# HB1xp67 as a repeater on 82 long nets (277 ps in one on the worst path of the first run).
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_dont_use [get_lib_cells $hold_cells]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
