@@ -226,3 +226,41 @@ against 181 ps before, and above the own figures' 60 ps. Hold repair after the
 tree still needed 2,724 cells (3,073 before), and the worst setup path after
 it ran from ``req_valid`` through a 111 ps HB4xp67 that hold repair put on the
 port's net, into the ingress credit count (-121.3 ps).
+
+After routing
+-------------
+
+The routed database of the same pass (``route.odb``, commit d72c705 flow, before the repair stage),
+read with its extracted parasitics at SS, clocks the clk registers from about
+270 to 490 ps, with a median of 360 ps (a scratch script reading each
+register's clock arrival and the tree buffers above it; not a committed
+check). The spread is not spread evenly: grouped by the tree builder's leaf
+buffer, 32 of the 35 groups have means between 338 and 393 ps, and the three
+that serve the registers north of the central channel and below the notch
+(``clkbuf_leaf_14_clk`` to ``clkbuf_leaf_16_clk``, x = 95 to 156 um, y = 99 to
+169 um) have means of 444 to 456 ps. The level-2 buffer that feeds them
+(``clkbuf_2_3_0_clk``) drives eight sinks over a net of 132 um half-perimeter,
+and at FF the leaf buffer alone takes 140 ps, against about 65 ps for the
+others. The balance step measures on placement estimates (straight wires with
+the M5 clock resistance), which underrate that net; the whole sign-off run of
+that pass still passed the port-register window (44.2 ps against 47.05 ps at
+SS).
+
+The same run failed the clock-pin slew at TT: 152 ps on 262 of 10,357 pins
+against 60 ps. Each clock-gate clone drives 23 or 24 registers, grouped by
+count alone, and the groups of some gates spread wide: the worst clone nets
+span 60 to 123 um of half-perimeter (``u_compare.input_clk_clone_11``, 23
+registers over 84 um, gives the 152 ps). Two changes follow for the next tree
+and are not yet in the flow: clone groups bounded by diameter as well as by
+count, and a balance step measured after a global route of the clock nets.
+
+The repair stage then routes every net again, the clock nets included. On the
+final database of the commit 3668448 flow the project's figures read::
+
+    FAIL clk registers: insertion min 334.6 max 405.6 mean 364.9 ps over 10025 clock pins, skew 71.1 ps, limit 60 ps (slow corner, extracted; earliest u_compare.old_q[401]_reg/CLK, latest u_compare.skid_data_q[464]_reg/CLK)
+    PASS clk macros: insertion min 301.4 max 342.5 mean 327.6 ps over 15 clock pins, offset from the register mean -37.2 ps (mean) and -22.4 ps (latest, u_meta_enables.u_macro/wclk), must be below 0
+
+so the late leaves of the first route did not recur in the second, and the
+spread (71.1 ps) is close to the 68 ps of the placement estimate. Whether the
+first route's late leaves came from its routing of ``clkbuf_2_3_0_clk`` alone
+was not examined further.

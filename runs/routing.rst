@@ -418,8 +418,43 @@ its first iteration::
     Error: checkConnectivity break, net req_data[193]
 
 The guides written by ``global_route -end_incremental`` do not reach the pins
-of many nets, clock nets among them, so the way this stage hands the touched
-nets to the router is wrong and is the next fix; ``make final`` stops there
-until it is. The final database, GDS and sign-off run of this pass were not
-reached, so the first routed pass remains the one that the sign-off record
-describes.
+of many nets, clock nets among them.
+
+Repair stage: new global route after repair
+-------------------------------------------
+
+A trial on a copy of ``route.odb`` showed the cause. In a session that starts
+from the routed database, ``global_route -start_incremental`` has no routes of
+its own (its congestion report after ``-end_incremental`` shows a demand of 3
+on the whole die for two rerouted nets), and in the stage itself the
+incremental route printed nothing at all after repair, so the new and moved
+pins kept the guides of the first global route. The stage (commit d72c705
+flow) now removes every signal wire after repair and legalization and routes
+the whole design again from a new global route (19 min, no overflow after the
+extra iterations), at the cost of a whole detailed route. It also renames the
+475 nets that the tree stage named after their drivers (``clkleaf_clk_59``):
+the SPEF reader took their nodes (``clkleaf_clk_59:68``) for pins of the
+instance and dropped them (STA-1652). With the tree nets read whole, setup
+before repair read -242.7 ps, against -234.6 ps with those nodes lost.
+
+The detailed route converged again (12 threads)::
+
+    [INFO DRT-0199]   Number of violations = 16185.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 2036.
+    [INFO DRT-0199]   Number of violations = 1438.
+    [INFO DRT-0199]   Number of violations = 33.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:41:54, elapsed time = 00:55:10, memory = 24228.41 (MB), peak = 29488.55 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The whole sign-off run on that database (``runs/signoff.rst``) passed routing
+(0 violations, 0 opens, 0 shorts), DRC (0 judged markers on 98 windows) and
+LVS (0 shorts, 0 opens), and IR drop (0.88% VSS, 1.21% VDD).
+
+Its worst path showed a fault of the stage: the delay cells were free from the
+start, so slew repair used ``HB1xp67`` as a repeater on 82 long nets, one of
+them taking 277 ps on the worst path (-389 ps at SS). The delay cells are now
+free for hold repair alone (commit 3668448 flow).

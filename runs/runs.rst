@@ -247,3 +247,12 @@ Runs
      - 0 router violations after 5 iterations, 0 antenna violations
      - not recorded
      - ``routing.rst``
+   * - same, repair on the routed database and a whole new route (d72c705)
+     - GDS and the whole sign-off run
+     - -389.0 (SS), -33.8 (TT)
+     - -118,800
+     - -2.4 (FF)
+     - 0 after extra iterations
+     - 0 router violations after 8 iterations; deck 0 judged markers; LVS 0 shorts, 0 opens
+     - 7,784 (cells without macros)
+     - ``routing.rst``, ``signoff.rst``

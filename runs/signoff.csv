@@ -12,16 +12,16 @@ teasel_cwe,bench_round_trips_beyond_bound,3
 teasel_cwe,bench_same_line_interval,50
 teasel_cwe,bench_same_line_round_trip_cycles,45
 teasel_cwe,bench_same_line_turnaround_cycles,5
-teasel_cwe,cell_area_um2,7862.08
+teasel_cwe,cell_area_um2,7785.15
 teasel_cwe,core_area_um2,45163
 teasel_cwe,die_area_um2,47057.2
-teasel_cwe,excepted_endpoints,5354
+teasel_cwe,excepted_endpoints,1056
 teasel_cwe,exceptions,16
-teasel_cwe,hold_slack_ns,-0.014777
+teasel_cwe,hold_slack_ns,-0.032659
 teasel_cwe,max_delays_ns,10.941
 teasel_cwe,period_ns,0.941
-teasel_cwe,power_mw,127.146
-teasel_cwe,setup_slack_ns,-0.49216
+teasel_cwe,power_mw,125.835
+teasel_cwe,setup_slack_ns,-0.349735
 teasel_cwe,synth_cells,40516
-teasel_cwe,timed_endpoints,49371
-teasel_cwe,wire_length_um,786505
+teasel_cwe,timed_endpoints,49364
+teasel_cwe,wire_length_um,878608

@@ -160,3 +160,74 @@ except the clock figures of ``make figures DB=build/flow/final.odb``::
 
     FAIL clk registers: insertion min 335.4 max 492.1 mean 389.5 ps over 10025 clock pins, skew 156.6 ps, limit 60 ps (slow corner, extracted)
     FAIL clk macros: insertion min 283.1 max 439.8 mean 355.0 ps over 15 clock pins, offset from the register mean -34.5 ps (mean) and +50.3 ps (latest, u_response.u_old_high.u_macro/clk), must be below 0
+
+Whole sign-off of the density-0.50 pass
+---------------------------------------
+
+The pass of the density-0.50 flow reached GDS once the repair stage routed the
+whole design again after its repair (``runs/routing.rst``). The whole sign-off
+ran twice on it, each time alone or beside one single-threaded flow stage,
+with ``signoff run signoff/teasel_cwe.toml -j 10 --record`` (about 20 minutes
+each).
+
+On the commit d72c705 flow::
+
+    SIGNOFF FAIL teasel_cwe (not signed off): 20 passed; failed: routing, ir, drc, lvs; open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing, IR, DRC and LVS failed only on their pending rows, under which
+nothing failed any more: routing 0 violations, 0 opens and 0 shorts; DRC 0
+judged markers on 98 of 486 windows (52,276 in the 16 rules that stock blocks
+also break); LVS 0 shorts, 0 opens and no well without a tap; IR 0.88% on VSS
+and 1.21% on VDD (7.65 mV at ``u_meta_enables``). The rows were removed. The
+V6 spacing marker of the first pass at (43.89, 76.69) does not recur. The
+setup miss (-389.0 ps at SS) ran through an ``HB1xp67`` that slew repair had
+used as a repeater, which the commit 3668448 flow bars.
+
+On the commit 3668448 flow, the current one::
+
+    SIGNOFF OPEN teasel_cwe (not signed off): 24 passed; open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - slack
+     - open
+     - setup at SS -349.7 ps (1,294 endpoints, -113.1 ns), at TT -48.0 ps (26);
+       output setup -22.4 ps to ``m_axi_rready``; hold at FF -32.7 ps (119
+       endpoints), at TT -23.2 ps (71), at SS -9.4 ps (18)
+   * - clocks
+     - open
+     - port registers within 38.7 ps of their mean at SS, 35.0 ps at TT and
+       35.3 ps at FF (limit 47.05 ps, passes); clock-pin slew 147.3 ps at TT on
+       302 of 10,357 pins (limit 60 ps)
+   * - electrical
+     - open
+     - 345 pins over 250 ps of slew at SS (worst 671 ps), 113 at TT, 95 at FF;
+       capacitance passes
+   * - ir
+     - pass
+     - 0.88% on VSS, 1.21% on VDD (7.65 mV at ``u_meta_enables``)
+   * - power
+     - pass
+     - 125.8 mW at SS, 103.2 mW of it the macros' (estimate)
+   * - routing, drc, lvs
+     - pass
+     - 0 router violations, opens and shorts; 0 judged deck markers; 0 shorts
+       and 0 opens
+   * - goals
+     - open
+     - 4.010 cycles per operation against 4.0
+
+The macros have typical-only views, so the timing, power and IR figures are
+estimates. The worst setup path runs from the compare's
+``merge_difference_q[33]`` through four delay cells (about 180 ps) that hold
+repair put on its stem, which the path shares with a hold-critical load, and
+then through about 20 cells to the freed-entry count. The hold misses are
+mostly scan-in neighbours: the stage judges hold on the old route's
+parasitics and then routes every net again. The clock-pin slew comes from the
+clock-gate clones, which drive 23 or 24 registers each, grouped by count
+alone (``runs/clock_tree.rst``). Each open item stands in ``signoff/pending``
+with its figure and cause.

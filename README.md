@@ -10,29 +10,27 @@ The picture (`make picture`, drawn from the first routed pass of the second floo
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The first routed pass (one detailed-route iteration) went through GDS, the views and the whole sign-off run, which ends SIGNOFF FAIL: 20 checks pass, IR drop and slew fail, and routing, DRC, LVS, slack, clocks and the rate goal are open. Every known miss is listed in `signoff/pending` with its figure, and `runs/signoff.rst` records that run.
-
-Since that run the flow has changed in five places, and a pass with all of them (commit 36e856e flow) is being routed: the power grid gives each macro master its own straps (static drop 12.0% to 1.34% on the routed base, `runs/power_grid.rst`), the clock tree is built from its leaf drivers (register spread 181 to 68 ps at the tree, `runs/clock_tree.rst`), placement spreads the cells at a density of 0.50 and the router keeps half of M2 and M3 for pin access (`runs/routing.rst`), the shift SDC holds both reset pins inactive as the tester does, and a repair stage runs on the routed database. The flow's own post-route report now agrees with sign-off (-59.69 ps on the same database, where it read +100.8 ps without parasitics). That pass routed globally without overflow and its detailed route converged to zero violations in five iterations (54 minutes, against one unfinished iteration before), but setup reads -234.6 ps on its extracted routed database before repair, so timing is the main open item. Its repair on the routed database stopped in the incremental route with broken connectivity on the touched nets (`runs/routing.rst`), so `make final` currently stops in `route_repair`, and the final database, GDS and sign-off run of that pass do not exist yet.
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The current flow (commit 3668448) builds the density-0.50 pass through GDS, and its whole sign-off run ends SIGNOFF OPEN: 24 checks pass, among them routing (0 violations, opens and shorts), DRC (0 judged markers), LVS, IR drop (1.21%), power and the port-register clock window; slack, clock-pin slew, slew (electrical) and the rate goal are open and listed in `signoff/pending` with their figures and causes (`runs/signoff.rst`). Setup misses by 349.7 ps at SS and hold by 32.7 ps at FF. The causes found are the hold repair's delay cells on setup-critical stems, three leaves of the tree that arrive about 100 ps late after routing, clock-gate clones whose register groups are bounded by count but not by size, and a repair stage whose slew and hold repair is judged on the route that it then replaces (`runs/routing.rst`, `runs/clock_tree.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS, hold also at FF | sign-off on the first routed pass: setup -59.7 ps at SS (-32.9 ps reg to reg, 308 endpoints, -2.36 ns), hold -14.8 ps at FF; shift mode -492 ps on `hreset_n` to `ahb_readyout`, which the shift SDC now removes by holding the reset pins inactive (sdc, constrained and exceptions pass with it); placed WNS -20.7 ps, after global-route repair -113.3 ps (estimates); on the pass in progress, placed +8.0 ps, after global-route repair -265.6 ps (estimates) | `make signoff` stages and `signoff run`, commit b56a506 flow; `signoff run --only sdc,constrained,exceptions`, commit 97a05ea SDC; `make global_route`, commit 36e856e; `runs/signoff.rst`, `runs/routing.rst` |
-| cells | about 46,000 planned | 40,528 after synthesis (macros included); 46,541 at the clock tree (taps and fill not counted) | `make synth`, `make figures DB=build/flow/cts.odb`, commit ec18365 |
-| utilization of the core L at floorplan | 52% | 52.2% (outline 265.7 x 177.1 um) | `make floorplan`, commit ec18365 |
-| SLVT share | at most 28% of cells | 1.0% at the clock tree | `make figures DB=build/flow/cts.odb`, commit ec18365 |
+| core clock | 941 ps at SS, hold also at FF | setup -349.7 ps at SS (1,294 endpoints, -113.1 ns), -48.0 ps at TT; hold -32.7 ps at FF (119 endpoints) (open) | `signoff run`, commit 3668448 flow; `runs/signoff.rst` |
+| cells | about 46,000 planned | 40,516 after synthesis (macros included); 52,644 standard cells on the final database (+14.4%, taps and fill not counted) | sign-off size check and `make figures DB=build/flow/final.odb`, commit 3668448 flow |
+| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um); 59.0% on the final database | `make floorplan`, commit ec18365; `make figures DB=build/flow/final.odb`, commit 3668448 flow |
+| SLVT share | at most 28% of cells | 5.6% on the final database | `make figures DB=build/flow/final.odb`, commit 3668448 flow |
 | rate at the round-trip bound | 4.0 cycles per operation | 4.010 (open) | bench `+test=workload`, `signoff run --only bench`, commit ec18365 |
 | rate at a round trip of 4 x ENTRIES | reported only | 4.114 cycles per operation | bench `+test=workload_at_bound`, commit ec18365 |
 | last R beat to first W beat | at most 7 cycles | 5 (9 with R beats bunched) | bench `+test=latency`, commit ec18365 |
 | interval between completions on one line | one round trip plus turnaround | 50 cycles at a 45-cycle round trip | bench `+test=same_line`, commit ec18365 |
 | coverage | 90% of lines and branches | 100% (562 of 562) and 100% (271 of 271), three exclusions with reasons | `signoff run --only coverage`, commit ec18365 |
 | mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit ec18365 |
-| clock skew at registers | port registers within 5% (47 ps) of their mean; clock-pin slew 60 ps at TT | port registers up to 90.6 ps from the mean, skew 148 ps, clock-pin slew 75.8 ps (open); the tree from the leaf drivers spreads the clk registers from 345.4 to 413.6 ps at placement estimates | `signoff run`, commit b56a506 flow; `make cts`, commit 36e856e |
-| global routing | no overflow | 0 overflowed edges after 3 extra iterations, and 0 after 4 on the repaired placement (first floorplan: 31,291) | `make global_route`, commit ec18365; `runs/routing.rst` |
-| detailed routing, DRC, LVS | clean | first routed pass, one iteration only: 16,647 router markers, 925 judged deck markers, 1,784 shorts (open); pass in progress: 0 router violations after 5 iterations, deck not yet run | `make detail_route`, `signoff run`, commit b56a506 flow; `make detail_route`, commit 36e856e |
-| static IR drop | 2% per rail with the macro powers | 12.0% (VSS), 11.8% (VDD) at the metadata macros on the first routed pass; 1.34% (VSS), 1.22% (VDD) with the new grid built on that routed database | `signoff run`, commit b56a506 flow; `signoff run --only ir` on the rebuilt grid, commit 2b9b71c grid (estimates: typical-only macro views) |
-| power | reported | 127.1 mW at SS, 103.1 mW of it in the macros, their Liberty power and the specification's macro powers together (estimate) | `signoff run`, commit b56a506 flow |
-| slew | 250 ps (SDC) | 47 pins over at SS, worst 317 ps (fail) | `signoff run`, commit b56a506 flow |
-| scan shift, reset simulation | every chain, no unknown control output | 16 chains of 330 to 669 flip-flops shift; 2,698 samples known | `make scan-flush`, `make reset-sim`, commit b56a506 flow |
+| clock skew at registers | port registers within 5% (47 ps) of their mean; clock-pin slew 60 ps at TT | port registers within 38.7 ps (SS), 35.0 ps (TT), 35.3 ps (FF) of their mean (pass); clock-pin slew 147.3 ps at TT on 302 pins (open) | `signoff run`, commit 3668448 flow |
+| global routing | no overflow | 0 overflowed edges after extra iterations, on the global route and on the whole new route of the repair stage | `make global_route`, `make route_repair`, commit 3668448 flow; `runs/routing.rst` |
+| detailed routing, DRC, LVS | clean | 0 router violations after 8 iterations (55 min at 12 threads), 0 antenna violations; sign-off routing, DRC (0 judged markers on 98 windows) and LVS (0 shorts, 0 opens) pass | `make route_repair`, `signoff run`, commit 3668448 flow |
+| static IR drop | 2% per rail with the macro powers | 0.88% (VSS), 1.21% (VDD, 7.65 mV at `u_meta_enables`) (pass) | `signoff run`, commit 3668448 flow (estimates: typical-only macro views) |
+| power | reported | 125.8 mW at SS, 103.2 mW of it in the macros, their Liberty power and the specification's macro powers together (estimate) | `signoff run`, commit 3668448 flow |
+| slew | 250 ps (SDC) | 345 pins over at SS, worst 671 ps; capacitance passes (open) | `signoff run`, commit 3668448 flow |
+| scan shift, reset simulation, clock figures | every chain, no unknown control output, clk register spread 60 ps | 16 chains of 330 to 669 flip-flops shift; 2,698 samples known; clk registers spread 71.1 ps (open), macros 22.4 to 37.2 ps ahead of the register mean | `make scan-flush`, `make reset-sim`, `make figures DB=build/flow/final.odb`, commit 3668448 flow |
 
 The macros have typical-only timing views, so every slack figure is an estimate.
 
@@ -59,7 +57,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | `make model` | the two Murphi models (needs the `rumur` package) |
 | `make picture` | draws `runs/routed.png` from the routed database, or `runs/placed.png` before routing, with KLayout |
 
-Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), and then `route_repair` repairs slew and timing on the extracted parasitics of the routed database and reroutes the nets that it touched.
+Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), and then `route_repair` repairs slew and timing on the extracted parasitics of the routed database and routes the whole design again from a new global route (an incremental route of the touched nets left new pins outside their guides).
 
 `build/` may be a link to a cache folder, and is never committed.
 
