@@ -183,39 +183,36 @@ Later runs will replace them.
      - insertion delay at SS
      - run
    * - ``clk`` registers (10,025 pins)
-     - 335.4 to 492.1 ps, mean 389.5 ps, skew 156.6 ps
-     - ``make figures DB=build/flow/final.odb`` on the first routed pass, flow
-       of commit b56a506, extracted (run record Sign-off runs, Whole run on the
-       first routed pass)
+     - 334.6 to 405.6 ps, mean 364.9 ps, spread 71.1 ps
+     - ``make figures DB=build/flow/final.odb`` on the density-0.50 pass, flow
+       of commit 3668448, extracted (run record Clock tree, After routing)
    * - ``clk`` macros (15 pins)
-     - 283.1 to 439.8 ps, mean 355.0 ps (34.5 ps ahead of the registers' mean,
-       the latest pin 50.3 ps behind it)
+     - 301.4 to 342.5 ps, mean 327.6 ps (37.2 ps ahead of the registers'
+       mean, the latest pin 22.4 ps ahead of it)
      - as above
    * - ``clk`` port registers
-     - up to 90.6 ps from their mean
+     - within 38.7 ps of their mean at SS, 35.0 ps at TT, 35.3 ps at FF
      - ``signoff run signoff/teasel_cwe.toml`` on the same database
    * - ``hclk`` registers (332 pins)
-     - 182.0 to 200.3 ps, mean 187.5 ps
-     - ``make figures DB=build/flow/cts.odb`` after the clock tree stage on the
-       first floorplan, flow of commit 89beebc, placement estimate (run record
-       Clock tree, Repair after the tree)
+     - 137.8 to 153.2 ps, mean 146.7 ps
+     - ``make figures DB=build/flow/final.odb``, as for ``clk``
 
-No figure at the fast corner is recorded, and none for ``hclk`` on the routed
-database.
+Insertion at the fast corner is not recorded apart from the port registers'
+window.
 
 The top's tree must allow for these points.
 
 * The port budgets count from the registers' mean arrival. A register at the
   top that talks to the block should get its edge about as late as the block's
-  mean, about 390 ps after the edge at the ``clk`` pin on the run above, and
-  about 190 ps after the ``hclk`` pin. The top's tree builder must be given
+  mean, about 365 ps after the edge at the ``clk`` pin on the run above, and
+  about 147 ps after the ``hclk`` pin. The top's tree builder must be given
   these figures as the insertion delay of the two pins, or it will balance the
   pins themselves against the top's registers.
 * The Liberty views are written with the tree propagated, so their arcs from
   the clock pins already contain the insertion delay.
 * The specification allows the block's port registers 47 ps (5% of the period)
-  around their mean. On the run above they spread up to 90.6 ps, and the top
-  must carry the difference in its skew budget until the block meets 47 ps.
+  around their mean. On the run above they stay within 38.7 ps at every
+  corner.
 
 Resets
 ------
@@ -273,8 +270,8 @@ Scan
 The block has 16 mux-D scan chains, stitched by location after global placement.
 Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain. On the
-first routed pass the chains hold 10,353 flip-flops, 330 to 669 to a chain
-(``make scan-flush``, flow of commit b56a506). The stitch stage writes the order
+density-0.50 pass the chains hold 10,353 flip-flops, 330 to 669 to a chain
+(``make scan-flush``, flow of commit 3668448). The stitch stage writes the order
 of each chain to ``build/flow/scan_chains.txt``.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets inactive, and
@@ -285,9 +282,10 @@ around the synchronizers, so the tester controls the resets directly.
 The shift mode is constrained by ``constraints/teasel_cwe_shift.sdc`` (both
 clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1, 5 ns on each port). The
 functional SDC sets both to 0. No capture mode is constrained and no test
-patterns are generated. In the shift mode the path from ``hreset_n`` through the
-fabric synchronizer to ``ahb_readyout`` misses by 492 ps, because both ports
-carry 5 ns of the 10 ns period. This is open.
+patterns are generated. The shift SDC also holds ``rst_n`` and ``hreset_n``
+inactive, as the tester does for the whole of shift; without that, the path
+from ``hreset_n`` through the fabric synchronizer's clear to ``ahb_readyout``
+missed by 492 ps, since both ports carry 5 ns of the 10 ns period.
 
 Power
 -----
@@ -305,11 +303,12 @@ VDD and VSS. That is the block's share, measured from its M9 pins. The drop in
 the top's grid down to those pins adds to it, so the chip's budget must hold the
 top's drop in addition to the block's 12.6 mV.
 
-On the first routed pass the drop was 12.0% on VSS and 11.8% on VDD (75.7 mV),
-at the metadata macros, against the 2%. The power was 127.1 mW at SS, about
+On the density-0.50 pass the drop was 0.88% on VSS and 1.21% on VDD (7.65 mV,
+at ``u_meta_enables``), against the 2%. The power was 125.8 mW at SS, about
 200 mA at 0.63 V, with the workload run's activity and the macro powers of the
 specification (``signoff run signoff/teasel_cwe.toml``, flow of commit
-b56a506, an estimate). This is a failure that later runs must fix.
+3668448, an estimate). The first routed pass, with one M5 strap set for every
+macro, dropped 12.0%; its record is in the run record Power grid.
 
 Views
 -----
