@@ -164,3 +164,43 @@ What failed or went unchecked
 * ``make views THREADS=4`` ran on the base after the change to
   ``flow/views.tcl`` (3 minutes: 98 s slow, 81 s fast, 3 s for the LEF
   comparison, which passes). The base's GDS was not streamed again.
+
+ECO on the density-0.50 base
+----------------------------
+
+``make eco`` ran on the final database of the commit 3668448 flow (12 threads
+for the detailed route). ``eco_place`` moved the 670 write-channel pins to the
+east edge below the notch, added 247 repeaters on wires over 120 um, resized 7
+cells (2 of them moved) and routed 930 nets globally (about 2 minutes).
+``eco_route`` converged without a DRT-1231 stop::
+
+    [INFO DRT-0199]   Number of violations = 4391.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 193.
+    [INFO DRT-0199]   Number of violations = 87.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 05:44:24, elapsed time = 00:51:01, memory = 24105.83 (MB), peak = 30748.50 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The stage's own port slacks after routing (``eco: routed ...``, 78 to 238 ps)
+come from ``extract_parasitics`` without ``write_spef``/``read_spef``, which
+does not annotate the timer, so they are not wire-accurate; the sign-off run
+below is the figure that counts, and the script is to read its parasitics as
+the final stage does.
+
+``signoff run signoff/teasel_cwe_eco.toml --out build/eco/signoff -j 8
+--record`` (about 26 minutes, beside the CI rehearsal)::
+
+    SIGNOFF FAIL teasel_cwe_eco (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, ...
+
+Every one of those failures was a pending row with nothing left under it, and
+those rows are removed. ``frozen`` passes with 0 changes to ports, logic,
+clock tree, unmoved pins and outline; the goal on the cells changed reads 256
+(limit 1,500) and the outline 47,057 um2. Open are slack, electrical and
+clocks, which carry the base's misses (setup -349.7 ps at SS, 352 slew pins,
+clock-pin slew 147.3 ps), a new hold miss at SS and TT from ``req_valid`` to
+``u_ingress.input_valid_q`` (-25.2 ps at SS), one output 0.1 fF over its
+capacitance limit, and the rate goal; each stands in ``signoff/pending``.
+``make eco-views`` built the revision's views. The floorplan check of the
+revised pin sides (``make check-floorplan-eco``) was not run on this database.

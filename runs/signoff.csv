@@ -25,3 +25,30 @@ teasel_cwe,setup_slack_ns,-0.349735
 teasel_cwe,synth_cells,40516
 teasel_cwe,timed_endpoints,49364
 teasel_cwe,wire_length_um,878608
+teasel_cwe_eco,bench_cycles,6918
+teasel_cwe_eco,bench_cycles_per_op,4.01
+teasel_cwe_eco,bench_cycles_per_op_at_bound,4.114
+teasel_cwe_eco,bench_header_to_read_cycles,2
+teasel_cwe_eco,bench_operations,1600
+teasel_cwe_eco,bench_read_to_write_bunched_cycles,9
+teasel_cwe_eco,bench_read_to_write_cycles,5
+teasel_cwe_eco,bench_read_to_write_idle_cycles,5
+teasel_cwe_eco,bench_round_trip_max_cycles,249
+teasel_cwe_eco,bench_round_trips_beyond_bound,3
+teasel_cwe_eco,bench_same_line_interval,50
+teasel_cwe_eco,bench_same_line_round_trip_cycles,45
+teasel_cwe_eco,bench_same_line_turnaround_cycles,5
+teasel_cwe_eco,cell_area_um2,7814.14
+teasel_cwe_eco,cells_changed,256
+teasel_cwe_eco,core_area_um2,45163
+teasel_cwe_eco,die_area_um2,47057.2
+teasel_cwe_eco,excepted_endpoints,1588
+teasel_cwe_eco,exceptions,16
+teasel_cwe_eco,hold_slack_ns,-0.03266
+teasel_cwe_eco,max_delays_ns,10.941
+teasel_cwe_eco,period_ns,0.941
+teasel_cwe_eco,power_mw,126.082
+teasel_cwe_eco,setup_slack_ns,-0.349728
+teasel_cwe_eco,synth_cells,40516
+teasel_cwe_eco,timed_endpoints,74050
+teasel_cwe_eco,wire_length_um,944863
