@@ -40,8 +40,8 @@ $(eval $(call inputs,place,$(BUILD)/stitch.odb flow/place.tcl flow/clock_groups.
 $(eval $(call inputs,cts,$(BUILD)/placed.odb flow/cts.tcl flow/clock_groups.tcl constraints/teasel_cwe_func.sdc,COMMON|SCAN|PLACEMENT|CLOCK PLAN|CLOCK TREE))
 $(eval $(call inputs,cts_repair,$(BUILD)/cts.odb flow/cts_repair.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK PLAN|CLOCK TREE))
 $(eval $(call inputs,global_route,$(BUILD)/cts_repaired.odb flow/global_route.tcl constraints/teasel_cwe_func.sdc,COMMON|SCAN|PLACEMENT|CLOCK PLAN|CLOCK TREE|ROUTING))
-$(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,route_repair,$(BUILD)/route.odb flow/route_repair.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl flow/route_common.tcl,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,route_repair,$(BUILD)/route.odb flow/route_repair.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,final,$(BUILD)/route_repaired.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
 
 # STAGES
@@ -209,12 +209,12 @@ $(ECO)/eco_placed.odb $(ECO)/final.odb $(ECO)/final.gds $(ECO_VIEWS)/teasel_cwe_
 
 .PHONY: eco eco-views eco-signoff check-floorplan-eco check-floorplan-eco-bad
 
-$(ECO)/eco_placed.odb: $(BUILD)/final.odb eco/eco_place.tcl $(ECO_SETTINGS) flow/settings.tcl
+$(ECO)/eco_placed.odb: $(BUILD)/final.odb eco/eco_place.tcl $(ECO_SETTINGS) flow/settings.tcl flow/route_common.tcl
 	@mkdir -p $(LOGS)
 	@$(call run_stage,$(OPENROAD) eco/eco_place.tcl,eco_place)
 	@grep -E '^eco:' $(LOGS)/eco_place.log
 
-$(ECO)/final.odb: $(ECO)/eco_placed.odb eco/eco_route.tcl $(ECO_SETTINGS)
+$(ECO)/final.odb: $(ECO)/eco_placed.odb eco/eco_route.tcl $(ECO_SETTINGS) flow/route_common.tcl
 	@$(call run_stage,$(OPENROAD) eco/eco_route.tcl,eco_route)
 	@grep -E '^eco:|Number of violations' $(LOGS)/eco_route.log | tail -n 12
 

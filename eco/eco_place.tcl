@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/route_common.tcl
 source eco/settings.tcl
 source eco/ports.tcl
 read_db $build/final.odb
@@ -24,28 +25,6 @@ set start [dict create]
 foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict set start [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getPlacementStatus]]
-}
-
-proc dirty_nets {insts} {
-    set nets {}
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
-proc destroy_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
 }
 
 # EDGES
@@ -253,13 +232,7 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
 
 # FILL
 # As in the base flow, fill and decap go in before the wires.
-set fillers {}
-foreach flavour $vt_flavours {
-    foreach cell $fill_cells {
-        lappend fillers [string map [list _ASAP7_75t_L _ASAP7_75t_$flavour] $cell]
-    }
-}
-filler_placement $fillers
+filler_placement [fill_masters]
 global_connect
 check_placement -verbose
 

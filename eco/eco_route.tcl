@@ -1,46 +1,15 @@
 source flow/settings.tcl
+source flow/route_common.tcl
 source eco/settings.tcl
 source eco/ports.tcl
 read_db $eco_build/eco_placed.odb
 read_libraries
 set block [ord::get_db_block]
 
-# DETAILED ROUTE
-# Only nets without wires are routed. A routed block can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch. The net of the pin that it names then loses its
-# wires too, and the route runs again.
+# DETAILED ROUTE AND ANTENNAS
+# Only nets without wires are routed.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-for {set attempt 1} {1} {incr attempt} {
-    # The error itself carries only its code, so the pin is read from the router's messages.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $eco_build/route_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
-    set route_messages [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set nets {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_messages] {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst ne "NULL"} {
-            lappend nets [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-        }
-    }
-    if {$attempt > 2 || ![llength $nets]} {
-        error $message
-    }
-    puts "eco: DRT-1231 on [llength $nets] nets, destroying their wires"
-    foreach net $nets {
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-
-# ANTENNAS
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $eco_build/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
+route_unrouted $block $eco_build/route_drc.rpt eco
 check_antennas -report_file $eco_build/antennas.rpt
 
 global_connect
@@ -55,7 +24,17 @@ write_verilog -include_pwr_gnd $eco_build/final_pg.v
 # REPORTS
 set ::clock_tree_built 1
 read_sdc constraints/teasel_cwe_func.sdc
+# Extracted and read back per corner as in the final stage; extract_parasitics alone leaves the
+# timer without parasitics.
+foreach {layer ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_build/eco_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_build/eco_route.spef
+}
 report_port_slack routed $eco_repair_ports
 report_design_area
 report_worst_slack -max

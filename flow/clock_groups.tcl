@@ -1,7 +1,8 @@
-# Splits a list of {x y item} into groups of at most size items by halving along the longer side
-# of their bounding box, so that each group stays compact. Halves are cut at whole groups.
-proc bisect_groups {sinks size} {
-    if {[llength $sinks] <= $size} {
+# Splits a list of {x y item} into groups of at most size items whose bounding box has a half
+# perimeter of at most span (in database units; 0 sets no bound), by halving along the longer side
+# of the box, so that each group stays compact. Halves are cut at whole groups.
+proc bisect_groups {sinks size {span 0}} {
+    if {[llength $sinks] <= 1} {
         return [list $sinks]
     }
     set xs {}
@@ -12,11 +13,14 @@ proc bisect_groups {sinks size} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && ($span == 0 || $width + $height <= $span)} {
+        return [list $sinks]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-    set groups [expr {([llength $sinks] + $size - 1) / $size}]
+    set groups [expr {max(2, ([llength $sinks] + $size - 1) / $size)}]
     set cut [expr {($groups / 2) * [llength $sinks] / $groups}]
-    return [concat [bisect_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-        [bisect_groups [lrange $sorted $cut end] $size]]
+    return [concat [bisect_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [bisect_groups [lrange $sorted $cut end] $size $span]]
 }
 
 proc centroid {iterms} {

@@ -20,7 +20,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # drivers alone, so that the gated and the free registers and the macros sit at the same depth.
 proc insert_driver {block master name source iterms} {
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    # The net is not named after its driver: a parasitic node such as clkleaf_clk_59:68 would then
+    # read as a pin of the instance, and the SPEF reader drops it (STA-1652).
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$driver findITerm A] connect $source
     [$driver findITerm Y] connect $net
@@ -51,7 +53,7 @@ foreach port $scan_clocks {
         }
     }
     set index 0
-    foreach group [bisect_groups $sinks $gate_group_size] {
+    foreach group [bisect_groups $sinks $gate_group_size [expr {$gate_group_span * [$block getDbUnitsPerMicron]}]] {
         insert_driver $block $leaf_buffer clkleaf_${port}_$index $root [lmap sink $group {lindex $sink 2}]
         incr index
     }

@@ -19,9 +19,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
 # Hold repair may use the kit's delay cells, which the general list bars with the other weak
-# cells. Scan paths between tree branches need many of them.
+# cells. Scan paths between tree branches need many of them. It may not break setup for them
+# (see the route repair stage).
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

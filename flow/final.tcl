@@ -22,7 +22,11 @@ foreach {layer ohms} $via_resistance {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+# Each corner reads the SPEF: read once with several corners loaded, it has left fast-corner hold
+# about 6 ps off the sign-off command's (the command's notes on closing, ASAP7).
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/final.spef
+}
 
 # REPORTS
 set ::clock_tree_built 1

@@ -25,7 +25,8 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold repair may not break setup (see the route repair stage).
+repair_timing -hold -hold_margin $hold_margin
 # The whole route is redone after legalization. On the first floorplan the incremental route
 # iterated on its overflow without end.
 detailed_placement

@@ -21,8 +21,9 @@ set_case_analysis 0 [get_ports $test_mode_port]
 # CLOCK GATE CLONES
 # One gate for 512 flip-flops sits at the top of its own subtree, so its clock comes about 200 ps
 # before the registers' and its enable path loses that time. Each gate is cloned for every group
-# of at most gate_group_size flip-flops, by location, and drives its group without a tree below it.
-# The clones are made here, so that repair buffers their shared enables with the rest.
+# of at most gate_group_size flip-flops within gate_group_span, by location, and drives its group
+# without a tree below it. The clones are made here, so that repair buffers their shared enables
+# with the rest.
 set clones 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -36,7 +37,7 @@ foreach gate [$block getInsts] {
         }
     }
     set group_list {}
-    foreach group [bisect_groups $sinks $gate_group_size] {
+    foreach group [bisect_groups $sinks $gate_group_size [expr {$gate_group_span * [$block getDbUnitsPerMicron]}]] {
         set members {}
         foreach sink $group {
             lappend members [lindex $sink 2]

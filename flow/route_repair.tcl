@@ -1,13 +1,14 @@
 source flow/settings.tcl
+source flow/route_common.tcl
 set_thread_count $route_threads
 read_db $build/route.odb
 read_libraries
 set block [ord::get_db_block]
 
 # NET NAMES
-# The tree stage names each new driver's net after the driver (clkleaf_clk_59 and so on). A parasitic
-# node of such a net, clkleaf_clk_59:68, then reads as a pin of the instance, and the reader drops it
-# (STA-1652). Such nets get a suffix before extraction.
+# A parasitic node of a net named like an instance (clkleaf_clk_59:68) reads as a pin of that
+# instance, and the reader drops it (STA-1652). The tree stage no longer names nets so; any net
+# that still is gets a suffix before extraction.
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
@@ -26,7 +27,10 @@ foreach {layer ohms} $via_resistance {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
-read_spef $build/route.spef
+# Each corner reads the SPEF, as in the final stage.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/teasel_cwe_func.sdc
 source $platform/setRC.tcl
@@ -60,9 +64,54 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -ma
     -skip_gate_cloning -skip_pin_swap -verbose
 # The delay cells are free for hold repair alone. With them free from the start, slew repair used
 # HB1xp67 as a repeater on 82 long nets (277 ps in one on the worst path of the first run).
+# Hold repair may not break setup: with leave to do so, it put four delay cells (about 180 ps) on
+# the stem of merge_difference_q[33], which a setup-critical path shares with a hold-critical load
+# (commit 3668448 pass, -349.7 ps at SS).
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
+
+# LOAD-PIN DELAY CELLS
+# Hold repair leaves the endpoints where a buffer at the driver would cost setup elsewhere
+# (RSZ-0064). Each such endpoint gets a delay cell on its own pin, which delays that endpoint
+# alone: one hold_pin_step of deficit at FF for each step up the list of cells, and only where the
+# endpoint's setup slack covers the cell's delay at SS. Up to hold_pin_rounds rounds; what is left
+# is reported. insert_buffer appends a number to the names that it is given.
+proc hold_endpoints {margin} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+        lappend ends [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+    }
+    return $ends
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set hold_pin_count 0
+for {set round 0} {$round < $hold_pin_rounds} {incr round} {
+    set added 0
+    set skipped 0
+    foreach {name slack} [hold_endpoints $hold_margin] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            incr skipped
+            continue
+        }
+        set step [expr {min(int(($hold_margin - $slack) / $hold_pin_step), [llength $hold_pin_cells] / 2 - 1)}]
+        lassign [lrange $hold_pin_cells [expr {2 * $step}] [expr {2 * $step + 1}]] cell slow_delay
+        if {[get_property $pin slack_max] < $setup_margin + $slow_delay} {
+            incr skipped
+            continue
+        }
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name holdpin_${hold_pin_count}_ -net_name holdpin_${hold_pin_count}_net_
+        incr hold_pin_count
+        incr added
+    }
+    puts "route_repair: hold round $round, $added load-pin delay cells added, $skipped endpoints left for want of setup slack or a cell pin"
+    if {!$added} break
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -86,40 +135,38 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+check_placement -verbose
 
-# REROUTE
-# Every signal wire is removed and the whole design is routed again from a new global route.
-# Rerouting only the nets that repair touched, with the incremental global route started in this
-# session, left new pins outside the guides: the detailed router then stopped at its first
-# iteration with 1,769 connectivity breaks (runs/routing.rst). A new global route of every net
-# gives guides that agree with the legalized cells, at the cost of a whole detailed route.
-set destroyed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-puts "route_repair: [llength $changed] cells added or resized, $destroyed nets unrouted"
-pin_access
+# REROUTE OF THE TOUCHED NETS
+# Only the nets on the pins of new and resized cells lose their wires; the global router then takes
+# the nets without wires and the detailed router routes them beside the kept wires, as the ECO does.
+# Every other net keeps the wires that repair judged. (The stage once rerouted the whole design
+# after repair, so that hold and slew were judged on wires that it then replaced: -32.7 ps of hold
+# at FF and 345 slew pins at SS on the commit 3668448 pass.)
+set dirty [dirty_nets $changed]
+destroy_wires $dirty
+puts "route_repair: [llength $changed] cells added or resized, [llength $dirty] nets unrouted"
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
     -congestion_report_file $build/congestion_route_repair.rpt -verbose
 
-set fillers {}
-foreach flavour $vt_flavours {
-    foreach cell $fill_cells {
-        lappend fillers [string map [list _ASAP7_75t_L _ASAP7_75t_$flavour] $cell]
-    }
-}
-filler_placement $fillers
+filler_placement [fill_masters]
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build/route_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $build/route_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
+route_unrouted $block $build/route_repair_drc.rpt route_repair
 check_antennas -report_file $build/antennas.rpt
 
 write_db $build/route_repaired.odb
+
+# REPORTS
+# On wires extracted from the new route, as in the final stage.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route_repaired.spef
+# Each corner reads the SPEF, as in the final stage.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route_repaired.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -148,10 +148,15 @@ set tns_share 100
 
 # CLOCK PLAN
 # Macro clock pins, the macros' lead over the registers' mean arrival, and the clock-gate clones
-# with the lead that their clocks take over the registers'.
+# with the lead that their clocks take over the registers'. Each clone and each leaf buffer drives
+# at most gate_group_size registers within a box of gate_group_span um of half perimeter: bounded by
+# count alone, the clones of the commit 3668448 pass spanned up to 123 um and their nets reached
+# 152 ps of slew against 60 (runs/clock_tree.rst). The span is the tree builder's own cluster
+# diameter below.
 set macro_clock_pin_names {clk wclk rclk}
 set macro_lead 40
 set gate_group_size 24
+set gate_group_span 40
 set gate_master ICGx4_ASAP7_75t_L
 set gate_lead 50
 
@@ -172,6 +177,11 @@ set tree_tns_share 20
 set tree_repair_passes 5
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 40
+# Delay cells for single hold endpoints after routing, each with its delay at SS in ps (about 2.5
+# times that at FF; the Liberty tables at small loads), one for each hold_pin_step ps of deficit.
+set hold_pin_cells {HB1xp67_ASAP7_75t_R 30 HB2xp67_ASAP7_75t_R 45 HB3xp67_ASAP7_75t_R 60 HB4xp67_ASAP7_75t_R 80}
+set hold_pin_step 8
+set hold_pin_rounds 3
 
 # ROUTING
 # Cut resistance in ohms for extraction: the platform's setRC.tcl figures, with V9 as V8.

@@ -35,8 +35,15 @@ set ::clock_tree_built 1
 read_sdc $undriven
 set_propagated_clock [all_clocks]
 
+# As in the final stage: the cuts get the platform's resistance, and the SPEF is read back, since
+# extract_parasitics leaves the timer without parasitics and the model would carry no wire delay.
+foreach {layer ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 if {$corner eq "slow"} {
