@@ -484,15 +484,18 @@ about 40 ps ahead of the registers, because each macro input needs 50 ps of hold
 against the 8 ps hold uncertainty. The port registers are balanced within the
 skew allowed at ports. ``hclk`` has a small tree inside the register block.
 
-We build the tree from the sinks up (``flow/cts.tcl``):
+The tree is built from the sinks up (``flow/cts.tcl``):
 
 * Leaf drivers. Every register hangs on a leaf driver of about the same
   strength and load. Each clock gate is cloned at placement once for each
-  compact group of at most 24 flip-flops, and each clone (an ICGx4) drives its
-  group directly. A gate that drives 512 flip-flops through a subtree of its own
-  gets its clock about 200 ps before the registers, which its enable path cannot
-  afford. The free registers are grouped the same way, each group under a BUFx8,
-  and each macro clock pin gets a BUFx8 beside it.
+  compact group of at most 24 flip-flops within a box of 40 um half perimeter,
+  and each clone (an ICGx4) drives its group directly. A gate that drives 512
+  flip-flops through a subtree of its own gets its clock about 200 ps before
+  the registers, which its enable path cannot afford. The free registers are
+  grouped the same way, each group under a BUFx8, and each macro clock pin gets
+  a BUFx8 beside it. The span bound is there for the 60 ps clock-pin slew limit
+  at TT: bounded by count alone, groups spread over up to 123 um, and their
+  nets reached 152 ps (``runs/clock_tree.rst``).
 * Tree. The tree builder then builds only the root nets, over the leaf drivers
   (clusters of 16 within 40 um), so the gated registers, the free registers and
   the macros sit at the same depth.

@@ -44,6 +44,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
+report_parasitic_annotation
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 if {$corner eq "slow"} {

@@ -57,7 +57,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | `make model` | the two Murphi models (needs the `rumur` package) |
 | `make picture` | draws `runs/routed.png` from the routed database, or `runs/placed.png` before routing, with KLayout |
 
-Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), and then `route_repair` repairs slew and timing on the extracted parasitics of the routed database and routes the whole design again from a new global route (an incremental route of the touched nets left new pins outside their guides).
+Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), and then `route_repair` repairs slew, setup and hold on the extracted parasitics of the routed database (hold repair may not break setup, and the endpoints that it leaves get delay cells on their own pins), removes the wires of the nets on new and resized cells only, and routes those beside the kept wires, as the ECO does.
 
 `build/` may be a link to a cache folder, and is never committed.
 
