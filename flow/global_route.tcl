@@ -25,8 +25,11 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
-# Hold repair may not break setup (see the route repair stage).
-repair_timing -hold -hold_margin $hold_margin
+# No hold repair here. On the global route's estimate the input m_axi_rdata[139] missed hold by
+# 100 ps, where it held by 5.5 ps on the placement estimate after the tree repair, with 1,375
+# endpoints in all; the extracted route of the last pass kept every port register within 38.7 ps
+# of the mean. Hold repair that may not break setup had not ended its first pass over those
+# endpoints after 30 minutes. Hold is repaired on the extracted route in the route repair stage.
 # The whole route is redone after legalization. On the first floorplan the incremental route
 # iterated on its overflow without end.
 detailed_placement

@@ -62,18 +62,14 @@ foreach {layer adjustment} $route_adjustments {
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
-# The delay cells are free for hold repair alone. With them free from the start, slew repair used
-# HB1xp67 as a repeater on 82 long nets (277 ps in one on the worst path of the first run).
-# Hold repair may not break setup: with leave to do so, it put four delay cells (about 180 ps) on
-# the stem of merge_difference_q[33], which a setup-critical path shares with a hold-critical load
-# (commit 3668448 pass, -349.7 ps at SS).
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
+# Hold is repaired by delay cells on the endpoints' own pins alone (below). The tool's hold repair,
+# with leave to break setup, put four delay cells (about 180 ps) on the stem of
+# merge_difference_q[33], which a setup-critical path shares with a hold-critical load (commit
+# 3668448 pass, -349.7 ps at SS); without that leave, it had not ended its first pass over 1,375
+# endpoints after 30 minutes at the global route stage.
 
 # LOAD-PIN DELAY CELLS
-# Hold repair leaves the endpoints where a buffer at the driver would cost setup elsewhere
-# (RSZ-0064). Each such endpoint gets a delay cell on its own pin, which delays that endpoint
+# Each endpoint that misses hold gets a delay cell on its own pin, which delays that endpoint
 # alone: one hold_pin_step of deficit at FF for each step up the list of cells, and only where the
 # endpoint's setup slack covers the cell's delay at SS. Up to hold_pin_rounds rounds; what is left
 # is reported. insert_buffer appends a number to the names that it is given.
