@@ -139,7 +139,14 @@ check_placement -verbose
 # Every other net keeps the wires that repair judged. (The stage once rerouted the whole design
 # after repair, so that hold and slew were judged on wires that it then replaced: -32.7 ps of hold
 # at FF and 345 slew pins at SS on the commit 3668448 pass.)
+# The nets that the detailed route left with violations are routed again too.
 set dirty [dirty_nets $changed]
+foreach name [violation_nets $build/route_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ni $dirty} {
+        lappend dirty $net
+    }
+}
 destroy_wires $dirty
 puts "route_repair: [llength $changed] cells added or resized, [llength $dirty] nets unrouted"
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
