@@ -27,18 +27,6 @@ proc dirty_nets {insts} {
     return [dict values $nets]
 }
 
-# The nets named in a detailed route's violation report. A report that cannot be read is an error.
-proc violation_nets {report} {
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set names {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        dict set names $name 1
-    }
-    return [dict keys $names]
-}
-
 proc destroy_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]

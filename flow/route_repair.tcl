@@ -133,6 +133,22 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# The nets named in a detailed route's violation report; the router writes none when it ends clean.
+proc violation_nets {report} {
+    if {![file exists $report]} {
+        puts "route_repair: no violation report $report"
+        return {}
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        dict set names $name 1
+    }
+    return [dict keys $names]
+}
+
 # REROUTE OF THE TOUCHED NETS
 # Only the nets on the pins of new and resized cells lose their wires; the global router then takes
 # the nets without wires and the detailed router routes them beside the kept wires, as the ECO does.
