@@ -14,7 +14,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_repair final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place
 
@@ -41,7 +41,8 @@ $(eval $(call inputs,cts,$(BUILD)/placed.odb flow/cts.tcl flow/clock_groups.tcl 
 $(eval $(call inputs,cts_repair,$(BUILD)/cts.odb flow/cts_repair.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK PLAN|CLOCK TREE))
 $(eval $(call inputs,global_route,$(BUILD)/cts_repaired.odb flow/global_route.tcl constraints/teasel_cwe_func.sdc,COMMON|SCAN|PLACEMENT|CLOCK PLAN|CLOCK TREE|ROUTING))
 $(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl flow/route_common.tcl,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,route_repair,$(BUILD)/route.odb flow/route_repair.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,route_extract,$(BUILD)/route.odb flow/route_extract.tcl,COMMON|ROUTING))
+$(eval $(call inputs,route_repair,$(BUILD)/route.odb $(BUILD)/route.spef flow/route_repair.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,final,$(BUILD)/route_repaired.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
 
 # STAGES
@@ -91,6 +92,9 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.md5
 $(BUILD)/route.odb: $(BUILD)/detail_route.md5
 	@$(call run_stage,$(OPENROAD) flow/detail_route.tcl,detail_route)
 	@grep -E 'Number of violations|antenna violations' $(LOGS)/detail_route.log | tail -n 2
+
+$(BUILD)/route.spef: $(BUILD)/route_extract.md5
+	@$(call run_stage,$(OPENROAD) flow/route_extract.tcl,route_extract)
 
 $(BUILD)/route_repaired.odb: $(BUILD)/route_repair.md5
 	@$(call run_stage,$(OPENROAD) flow/route_repair.tcl,route_repair)
@@ -159,6 +163,7 @@ cts: $(BUILD)/cts.odb
 cts_repair: $(BUILD)/cts_repaired.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/route.odb
+route_extract: $(BUILD)/route.spef
 route_repair: $(BUILD)/route_repaired.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds

@@ -5,29 +5,9 @@ read_db $build/route.odb
 read_libraries
 set block [ord::get_db_block]
 
-# NET NAMES
-# A parasitic node of a net named like an instance (clkleaf_clk_59:68) reads as a pin of that
-# instance, and the reader drops it (STA-1652). The tree stage no longer names nets so; any net
-# that still is gets a suffix before extraction.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-puts "route_repair: $renamed nets renamed"
-
-# EXTRACTION
-# As in the final stage, so that repair sees the sign-off parasitics of the routed wires.
-foreach {layer ohms} $via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
-# Each corner reads the SPEF, as in the final stage.
+# PARASITICS
+# Extracted from the detailed route by the route_extract stage, in a session of its own, so that
+# the wires that stay keep the router's patches. Each corner reads the SPEF, as in the final stage.
 foreach corner {slow fast} {
     read_spef -corner $corner $build/route.spef
 }
@@ -178,7 +158,11 @@ check_antennas -report_file $build/antennas.rpt
 write_db $build/route_repaired.odb
 
 # REPORTS
-# On wires extracted from the new route, as in the final stage.
+# On wires extracted from the new route, as in the final stage, once the database is written.
+foreach {layer ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route_repaired.spef
 # Each corner reads the SPEF, as in the final stage.

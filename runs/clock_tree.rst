@@ -264,3 +264,41 @@ so the late leaves of the first route did not recur in the second, and the
 spread (71.1 ps) is close to the 68 ps of the placement estimate. Whether the
 first route's late leaves came from its routing of ``clkbuf_2_3_0_clk`` alone
 was not examined further.
+
+Groups bounded by span (commit 8bcffb0 flow)
+--------------------------------------------
+
+Each clock-gate clone and each leaf buffer now takes at most 24 registers
+within a box of 40 um half perimeter (``gate_group_span``, the tree builder's
+own cluster diameter); ``bisect_groups`` halves a group that is over either
+bound. The tree stage also names its drivers' nets ``NAME_net``, so the
+route repair stage found no net to rename. From the stage logs of this pass:
+
+* placement: 361 clock-gate clones (294 with the count bound alone);
+* tree: 162 leaf buffers over 3,034 free clk registers, 5 over 99 hclk
+  registers, 15 macro clock buffers; clk registers from 365.2 to 416.3 ps on
+  the placement estimate, 1% to 99% from 371.0 to 411.5 ps, mean 387.2 ps,
+  balance target 390.5 ps. (The rest of that stage's log was overwritten by a
+  rerun that was stopped at its start; only these lines, as make printed them,
+  are kept.)
+* tree repair: setup -17.1 ps (TNS -207.9 ps), hold +3.2 ps, 2,523 hold cells
+  on 2,432 endpoints, hold repair no longer allowed to break setup.
+
+A scratch script (not a committed check) read each clk register's clock
+arrival at SS, grouped by the tree builder's leaf buffer above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database and parasitics
+     - registers, min to max (1% to 99%)
+     - mean
+     - leaf-buffer group means
+   * - ``cts_repaired.odb``, placement estimate
+     - 363.2 to 414.1 (369.9 to 410.0) ps
+     - 386.3 ps
+     - 375.4 to 408.8 ps
+   * - ``global_route.odb``, global-route estimate
+     - 369.8 to 499.7 (376.4 to 422.4) ps
+     - 400.3 ps
+     - 376.6 to 436.0 ps (``clkbuf_leaf_6_clk``, 24 registers, up to 499.7)

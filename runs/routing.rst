@@ -458,3 +458,74 @@ Its worst path showed a fault of the stage: the delay cells were free from the
 start, so slew repair used ``HB1xp67`` as a repeater on 82 long nets, one of
 them taking 277 ps on the worst path (-389 ps at SS). The delay cells are now
 free for hold repair alone (commit 3668448 flow).
+
+Pass of the commit 3298c57 flow: repair on the extracted route, touched nets rerouted
+-------------------------------------------------------------------------------------
+
+This pass rebuilt every stage from synthesis on a new machine, with the clock
+groups bounded by span (``runs/clock_tree.rst``), hold repair that may not
+break setup, and a route repair stage that reroutes only what it touched.
+
+Global route stage. The first run of the stage was stopped: on the global
+route's estimate 1,375 endpoints missed hold, the input ``m_axi_rdata[139]``
+by 100 ps where it held by 5.5 ps on the placement estimate after the tree
+repair, and the tool's hold repair, no longer allowed to break setup, had not
+ended its first pass over them after 30 minutes. The stage now repairs slew
+and setup only (commit 3298c57). Its second run took 53 minutes, most of it
+in setup repair, and ended with no overflow (37.5% of the routing resource
+used) and, on its own estimate::
+
+    worst slack max -160.29
+    worst slack min -60.54
+    tns max -39100.29
+
+The detailed route (64 iterations allowed, 12 threads, 65 min, peak about
+26 GB) went from 18,549 violations after its first iteration (18 min) to 2
+and stayed there until it stopped after 46 iterations, with no antenna
+violation. Both markers are M2 spacing between ``net18643`` and the notch's
+obstruction at (159.29, 107.30) um. Since the sign-off routing check runs the
+router's checker with the obstructions, the repair stage now reroutes the nets
+named in the detailed route's violation report too. (The stage's own log was
+overwritten by a rerun that make started and that was stopped at once; these
+figures are from the log as it was read during the run.)
+
+Extracted, before repair (the stage's own report and a scratch script on the
+same SPEF)::
+
+    worst slack max -146.40
+    worst slack min -52.94
+    tns max -14382.84
+
+734 endpoints missed setup, 644 of them in ``u_entry_ctrl``; 419 missed hold,
+232 in ``u_compare`` and 159 in ``u_ingress``. The clk registers' clock
+arrived from 333.1 to 451.9 ps (1% to 99%: 339.1 to 398.3 ps, mean 370.2 ps),
+the leaf-buffer group means from 338.9 to 397.0 ps; no group came late as
+three did on the first route of the d72c705 pass.
+
+The worst setup path runs from ``u_compare.merge_difference_q[33]`` through
+the 64-bit zero test of the merge stage (``merge_write``), the release
+decision and the free-entry logic into ``u_entry_ctrl.freed_count_q[0]``:
+23 cells and 1,004 ps from clock pin to D at SS against the 941 ps period,
+with the capture clock 52.6 ps ahead of the launch clock (30.6 ps after the
+reconvergence credit). At the tree repair's placement estimate
+the same cone missed by 17.1 ps; the routed wires add the rest. Cell repair
+cannot take 146 ps out of 23 levels. The cause is logic depth: the zero test
+of ``merge_difference_q`` takes four levels after the register, and the
+register's D side has 63.7 ps of slack at worst (through its load enable, the
+data side more), so the test could move ahead of the register (one match bit
+registered in place of the 64 byte differences). That is an RTL change after
+freeze, with this path as its reason; it is not made in this pass.
+
+Repair on the extracted route (6 minutes): 134 slew violations (92
+buffers), setup repair on 20% of 829 endpoints (727 cells resized, 506 of
+them to a faster threshold, 10 buffers), then 837 delay cells on the pins of
+the hold endpoints in two rounds, with two endpoints left for want of setup
+slack::
+
+    worst slack max -121.37
+    worst slack min 2.87
+    tns max -2642.60
+
+1,542 cells were added or resized, and their 3,423 nets (with ``net18643``)
+lost their wires and were routed again globally (20 s, 58,577 um, no
+overflow).
