@@ -113,38 +113,22 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# The nets named in a detailed route's violation report; the router writes none when it ends clean.
-proc violation_nets {report} {
-    if {![file exists $report]} {
-        puts "route_repair: no violation report $report"
-        return {}
-    }
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set names {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        dict set names $name 1
-    }
-    return [dict keys $names]
-}
-
-# REROUTE OF THE TOUCHED NETS
-# Only the nets on the pins of new and resized cells lose their wires; the global router then takes
-# the nets without wires and the detailed router routes them beside the kept wires, as the ECO does.
-# Every other net keeps the wires that repair judged. (The stage once rerouted the whole design
-# after repair, so that hold and slew were judged on wires that it then replaced: -32.7 ps of hold
-# at FF and 345 slew pins at SS on the commit 3668448 pass.)
-# The nets that the detailed route left with violations are routed again too.
-set dirty [dirty_nets $changed]
-foreach name [violation_nets $build/route_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && $net ni $dirty} {
-        lappend dirty $net
+# REROUTE
+# Every signal wire is removed and the whole design is routed again from a new global route. Kept
+# wires with only the touched nets rerouted (commit 3298c57 and the route_extract stage) left
+# 5,512 violations that the router did not reduce after its fourth iteration (3,143 shorts, many
+# against VDD, and 1,616 end-of-line keep-outs); with the incremental global route of an earlier
+# pass, new pins lay outside the guides (runs/routing.rst). A whole new route gives guides that
+# agree with the legalized cells, at the cost of a whole detailed route.
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
-destroy_wires $dirty
-puts "route_repair: [llength $changed] cells added or resized, [llength $dirty] nets unrouted"
+puts "route_repair: [llength $changed] cells added or resized, $destroyed nets unrouted"
+pin_access
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
     -congestion_report_file $build/congestion_route_repair.rpt -verbose
 

@@ -529,3 +529,36 @@ slack::
 1,542 cells were added or resized, and their 3,423 nets (with ``net18643``)
 lost their wires and were routed again globally (20 s, 58,577 um, no
 overflow).
+
+That detailed route failed. Its first iteration (about 20 minutes, 33 GB)
+ended with 9,926 "pin not visited" errors and "checkConnectivity break" on
+1,841 nets, most of them nets that repair had not touched
+(``req_data[436]``, ``_00000_``), and the process then stopped with a
+segmentation fault. The stage had extracted its parasitics from the same
+database in memory, and ``extract_parasitics`` drops the router's patches
+from the wires (the sign-off command's notes on the routing check); the old
+stage removed every wire after repair, so it never met this. Extraction now
+runs in a stage of its own (``route_extract``, commit after 3298c57), which
+writes ``route.spef`` from ``route.odb``, and the repair stage reads that
+file and keeps the wires as the router left them.
+
+With the extraction moved out, the same repair (identical figures, 1,542 cells,
+3,423 nets) and detailed route ran again. No pin was left unvisited, but the
+route did not converge::
+
+    [INFO DRT-0199]   Number of violations = 14893.   (iteration 0, 10 min)
+    [INFO DRT-0199]   Number of violations = 5941.
+    [INFO DRT-0199]   Number of violations = 5712.
+    [INFO DRT-0199]   Number of violations = 5515.
+    [INFO DRT-0199]   Number of violations = 5512.    (iterations 4 to 64, under 10 s each)
+
+The 5,512 markers are 3,143 shorts (many between a signal net and VDD, such
+as ``net19124``), 1,616 end-of-line keep-outs, 303 metal spacings, 196
+end-of-line spacings, 196 cut spacings and 58 cut shorts; from the fifth
+iteration on the router spent no time on them. The final database of that run
+read -197.45 ps of setup and -1.91 ps of hold (final stage, extracted, SS and
+FF), and was not signed off. Why the router leaves those markers (the fill
+and decap placed after repair under kept wires, or kept wires it will not
+rip up) was not found. The repair stage goes back to the whole new route
+after repair that gave clean routes on the commit 3668448 pass, and keeps the
+separate extraction and the load-pin hold repair.
