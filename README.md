@@ -65,6 +65,8 @@ Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETA
 
 The project needs the `signoff` command, which is its sign-off, and Yosys (with `read_slang`), OpenROAD, KLayout (with its Python module and NumPy, as `$PYTHON_EXE` has them), Verilator, Icarus Verilog, Python 3, rumur and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
+On a new machine the sign-off command's mutants step once stopped with an error of its own ("prlimit: failed to execute .../mutants/bench0/test=fabric_reset.sh: Text file busy") while the CI's flow ran beside it, and passed when run again alone (2 of 2 items, 108 s). The CI then reports that step as failed; it is not retried.
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking, budgets and verification plan
