@@ -79,7 +79,10 @@ for {set round 0} {$round < $hold_pin_rounds} {incr round} {
             incr skipped
             continue
         }
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        # At the pin itself: a macro's origin lies at its corner, up to 75 um from its pins, and
+        # 45 delay cells aimed there in the commit 733c699 pass were legalized 50 to 75 um from
+        # their macro pins (runs/routing.rst).
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name holdpin_${hold_pin_count}_ -net_name holdpin_${hold_pin_count}_net_
         incr hold_pin_count
@@ -112,17 +115,38 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+# How far legalization took each delay cell from the pin that it serves.
+set far 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {![string match holdpin_* [$inst getName]]} continue
+    lassign [$inst getLocation] cx cy
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [$iterm getAvgXY] found px py
+        set distance [expr {(abs($px - $cx) + abs($py - $cy)) / double($dbu)}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > 10} {
+            incr far
+        }
+    }
+}
+puts "route_repair: delay cells over 10 um from their pin: $far, farthest [format %.1f $farthest] um"
 
 # REROUTE
-# Every signal wire is removed and the whole design is routed again from a new global route. Kept
-# wires with only the touched nets rerouted (commit 3298c57 and the route_extract stage) left
-# 5,512 violations that the router did not reduce after its fourth iteration (3,143 shorts, many
-# against VDD, and 1,616 end-of-line keep-outs); with the incremental global route of an earlier
-# pass, new pins lay outside the guides (runs/routing.rst). A whole new route gives guides that
-# agree with the legalized cells, at the cost of a whole detailed route.
+# Every signal wire off the clock tree is removed and the design is routed again from a new global
+# route. Kept wires with only the touched nets rerouted (commit 3298c57 and the route_extract
+# stage) left 5,512 violations that the router did not reduce after its fourth iteration (3,143
+# shorts, many against VDD, and 1,616 end-of-line keep-outs); with the incremental global route of
+# an earlier pass, new pins lay outside the guides (runs/routing.rst). A whole new route gives
+# guides that agree with the legalized cells, at the cost of a whole detailed route.
+# The clock nets keep their wires, which repair leaves alone: rerouted with the rest in the commit
+# 733c699 pass, the branch of clknet_2_0_0_clk to clkbuf_leaf_38_clk took 55 ps more at SS for
+# the same capacitance, and the registers under some leaves arrived up to 66 ps later than in the
+# extraction that repair had worked from (runs/routing.rst).
 set destroyed 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
