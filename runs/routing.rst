@@ -562,3 +562,65 @@ and decap placed after repair under kept wires, or kept wires it will not
 rip up) was not found. The repair stage goes back to the whole new route
 after repair that gave clean routes on the commit 3668448 pass, and keeps the
 separate extraction and the load-pin hold repair.
+
+Pass of the commit 733c699 flow: whole reroute after repair
+-----------------------------------------------------------
+
+The same routed database (``route.odb`` and ``route.spef`` of the pass above)
+went through the repair stage with the whole new route after repair. Repair
+gave the figures above again (1,542 cells, setup -121.37 ps, hold +2.87 ps).
+The new global route had no overflow (38.17% of the routing resource,
+1,008,221 um), and the detailed route (12 threads) converged::
+
+    [INFO DRT-0199]   Number of violations = 16608.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 2013.
+    [INFO DRT-0199]   Number of violations = 1007.
+    ...
+    [INFO DRT-0199]   Number of violations = 27.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:06:45, elapsed time = 00:52:54, memory = 25696.86 (MB), peak = 29904.13 (MB)
+
+The final stage, extracted, read::
+
+    worst slack max -423.73
+    worst slack min -63.54
+    tns max -42468.38
+
+far worse than the extraction that repair had worked from. A scratch script
+on ``final.odb`` and ``final.spef`` found two causes (the stage log of the
+repair was overwritten when the next run started; these figures are from the
+log as read before, and from ``final.log``, which was kept).
+
+Delay cells far from their pins. The load-pin delay cells were aimed at the
+location of the endpoint's instance. For a flip-flop that is its pin; for a
+macro it is the macro's corner. 45 of the 837 delay cells, on the ``wd_in``
+and ``addr_in`` pins of ``u_compare.g_array[1].u_low`` and
+``u_response.u_old_low``, were legalized 50 to 75 um from their pins (792
+were within 10 um). Driving that wire, one ``HB2xp67`` took 537 ps on the
+worst path (``u_compare.hold_write_q[2]`` to ``wd_in[245]``, -423.7 ps); 22
+failing paths pass through such cells.
+
+Clock moved by the reroute. The clock nets were rerouted with the rest. Their
+capacitance changed by a few fF at most, but the mean clock arrival of the
+registers under some leaf buffers moved by up to 66 ps at SS against
+``route.spef`` (``clkbuf_leaf_38_clk`` 376.3 to 441.8 ps,
+``clkbuf_leaf_39_clk`` 381.9 to 412.3, ``clkbuf_leaf_0_clk`` 386.3 to 413.1,
+``clkbuf_leaf_1_clk`` 385.1 to 410.1, ``clkbuf_leaf_3_clk`` 369.6 to 390.1;
+most leaves within 10 ps). On ``clkbuf_leaf_38_clk`` the stage from
+``clkbuf_2_0_0_clk`` took 146.9 ps where it took 91.2 ps before, with a lower
+input slew and the same load: the new route of ``clknet_2_0_0_clk`` (15 loads,
+about 64 fF of wire) reaches that leaf through a longer resistive branch. The
+repair had been made against the old arrivals, so 434 endpoints missed hold
+again (256 in ``u_ingress``, 76 in ``u_cdc``, 55 in ``u_line_table``, most of
+them scan inputs between leaves), and the setup cone of ``merge_error_q`` into
+``u_ingress.ready_q`` and ``u_entry_ctrl.freed_count_q`` read -229 ps. 777
+endpoints missed setup (700 in ``u_entry_ctrl``). This database was not signed
+off.
+
+Fixes (commit c70c48a): the delay cells are aimed at the pin itself
+(``getAvgXY`` of the pin), and the stage reports how far legalization took
+each of them; the clock nets (signal type CLOCK, the clock-gate outputs among
+them) keep their wires through the reroute, since repair does not touch them,
+so the clock that repair timed is the clock that is routed.
