@@ -10,7 +10,7 @@ The picture (`make picture`, drawn from the final database of the density-0.50 p
 
 ## Status
 
-The design is **not signed off**. The figures below come from the commit 3668448 flow. The flow has changed since (clock groups bounded by span as well as count, no hold repair on the global route's estimate, hold repaired by delay cells on the endpoints' own pins on the extracted route, extraction in a stage of its own); the records of the later pass are in `runs/clock_tree.rst` and `runs/routing.rst`, and no sign-off run of it is recorded here yet. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The current flow (commit 3668448) builds the density-0.50 pass through GDS, and its whole sign-off run ends SIGNOFF OPEN: 24 checks pass, among them routing (0 violations, opens and shorts), DRC (0 judged markers), LVS, IR drop (1.21%), power and the port-register clock window; slack, clock-pin slew, slew (electrical) and the rate goal are open and listed in `signoff/pending` with their figures and causes (`runs/signoff.rst`). Setup misses by 349.7 ps at SS and hold by 32.7 ps at FF. The causes found are the hold repair's delay cells on setup-critical stems, three leaves of the tree that arrive about 100 ps late after routing, clock-gate clones whose register groups are bounded by count but not by size, and a repair stage whose slew and hold repair is judged on the route that it then replaces (`runs/routing.rst`, `runs/clock_tree.rst`).
+The design is **not signed off**. The figures below come from the commit 3668448 flow. The flow has changed since (clock groups bounded by span as well as count, no hold repair on the global route's estimate, hold repaired by delay cells on the endpoints' own pins on the extracted route, extraction in a stage of its own); the records of the later pass are in `runs/clock_tree.rst` and `runs/routing.rst`, and no sign-off run of it is recorded here yet. Its repair stage with the whole design rerouted after repair (commit 733c699 flow) routed clean but read -423.7 ps of setup and -63.5 ps of hold on its final database, from delay cells aimed at a macro's corner instead of its pin and from the clock's reroute; both are fixed in the stage (commit c70c48a), and that pass was not signed off. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The current flow (commit 3668448) builds the density-0.50 pass through GDS, and its whole sign-off run ends SIGNOFF OPEN: 24 checks pass, among them routing (0 violations, opens and shorts), DRC (0 judged markers), LVS, IR drop (1.21%), power and the port-register clock window; slack, clock-pin slew, slew (electrical) and the rate goal are open and listed in `signoff/pending` with their figures and causes (`runs/signoff.rst`). Setup misses by 349.7 ps at SS and hold by 32.7 ps at FF. The causes found are the hold repair's delay cells on setup-critical stems, three leaves of the tree that arrive about 100 ps late after routing, clock-gate clones whose register groups are bounded by count but not by size, and a repair stage whose slew and hold repair is judged on the route that it then replaces (`runs/routing.rst`, `runs/clock_tree.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -57,7 +57,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | `make model` | the two Murphi models (needs the `rumur` package) |
 | `make picture` | draws `runs/routed.png` from the routed database, or `runs/placed.png` before routing, with KLayout |
 
-Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), then `route_extract` extracts the routed wires in a session of its own, and `route_repair` repairs slew and setup on those parasitics, puts a delay cell on the pin of each endpoint that misses hold (where its setup slack covers the cell), and routes the whole design again from a new global route (keeping the wires and rerouting only the touched nets left 5,512 router violations, `runs/routing.rst`).
+Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), then `route_extract` extracts the routed wires in a session of its own, and `route_repair` repairs slew and setup on those parasitics, puts a delay cell on the pin of each endpoint that misses hold (where its setup slack covers the cell), and routes the whole design again from a new global route, keeping only the clock nets' wires (keeping every wire and rerouting only the touched nets left 5,512 router violations; rerouting the clock too moved some leaves' arrivals by up to 66 ps against the timing that repair had used, `runs/routing.rst`).
 
 `build/` may be a link to a cache folder, and is never committed.
 
