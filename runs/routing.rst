@@ -624,3 +624,42 @@ Fixes (commit c70c48a): the delay cells are aimed at the pin itself
 each of them; the clock nets (signal type CLOCK, the clock-gate outputs among
 them) keep their wires through the reroute, since repair does not touch them,
 so the clock that repair timed is the clock that is routed.
+
+Pass of the commit c70c48a flow: clock wires kept through the reroute
+---------------------------------------------------------------------
+
+Same ``route.odb`` and ``route.spef``; the repair gave the same figures
+(1,542 cells, setup -121.37 ps, hold +2.87 ps before the reroute). No delay
+cell was legalized more than 10 um from its pin (farthest 5.0 um). 51,563
+nets lost their wires; the clock nets kept theirs. The new global route had
+no overflow (37.42% of the resource, 973,130 um), and the detailed route
+converged (the stage took 5,775 s in all)::
+
+    [INFO DRT-0199]   Number of violations = 16441.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 1512.    (iteration 1, about 27 min)
+    [INFO DRT-0199]   Number of violations = 848.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final stage (147 s), extracted, SS and FF::
+
+    Design area 21639 um^2 48% utilization.
+    worst slack max -288.98
+    worst slack min -9.02
+    tns max -44286.02
+
+Hold is now within 9 ps, and the clock of the worst path agrees with the
+extraction that repair used (``clkbuf_leaf_38_clk`` stage 88.7 ps, 91.2 ps in
+``route.spef``, 146.9 ps after the clock's reroute). Setup is 168 ps worse
+than before the reroute. The worst path is the same cone as before repair
+(``_62719_`` through the release and free-entry logic into
+``u_entry_ctrl.freed_count_q[0]``, 1,151 ps from clock pin to D), now with
+several gates at 114 to 131 ps on the new signal wires (``_49905_``
+``OR3x1``, ``_49944_`` ``OA33x2``, ``_49948_`` ``AOI21x1``). Why the
+new route of the signal nets is so much slower than the first one on nearly
+the same placement (the first came from the global route stage, whose route
+is timing-aware after its setup repair; this one from a plain global route)
+was not found in this pass. The setup cone is the logic-depth path named
+above, which the register-ahead-of-the-zero-test change would shorten.
