@@ -659,7 +659,8 @@ than before the reroute. The worst path is the same cone as before repair
 several gates at 114 to 131 ps on the new signal wires (``_49905_``
 ``OR3x1``, ``_49944_`` ``OA33x2``, ``_49948_`` ``AOI21x1``). Why the
 new route of the signal nets is so much slower than the first one on nearly
-the same placement (the first came from the global route stage, whose route
-is timing-aware after its setup repair; this one from a plain global route)
-was not found in this pass. The setup cone is the logic-depth path named
+the same placement was not found in this pass: both come from a plain
+``global_route`` with the same reserves and iteration settings
+(``flow/global_route.tcl`` after its repair, ``flow/route_repair.tcl``), and
+the per-net wire comparison of the two routes was not made. The setup cone is the logic-depth path named
 above, which the register-ahead-of-the-zero-test change would shorten.
