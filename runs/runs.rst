@@ -256,3 +256,12 @@ Runs
      - 0 router violations after 8 iterations; deck 0 judged markers; LVS 0 shorts, 0 opens
      - 7,784 (cells without macros)
      - ``routing.rst``, ``signoff.rst``
+   * - pass of the commit c70c48a flow: span-bounded clock groups, route repair on the extracted route, whole reroute with clock wires kept
+     - GDS and the whole sign-off run
+     - -289.0 (SS), -9.6 (TT)
+     - -44,300
+     - -9.0 (FF)
+     - 0 after extra iterations
+     - 0 router violations after 7 iterations; deck 0 judged markers; LVS 0 shorts, 0 opens
+     - 7,617 (cells without macros)
+     - ``routing.rst``, ``signoff.rst``

@@ -231,3 +231,60 @@ parasitics and then routes every net again. The clock-pin slew comes from the
 clock-gate clones, which drive 23 or 24 registers each, grouped by count
 alone (``runs/clock_tree.rst``). Each open item stands in ``signoff/pending``
 with its figure and cause.
+
+Whole sign-off run of the commit c70c48a flow
+---------------------------------------------
+
+``signoff run signoff/teasel_cwe.toml -j 12 --record`` on the final database
+of the pass with the clock wires kept through the reroute
+(``runs/routing.rst``), in about 26 minutes. Its last line::
+
+    SIGNOFF FAIL teasel_cwe (not signed off): 24 passed; failed: clocks; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one failure is the pending row of the clock check, under which nothing
+fails any more: ``nothing fails under the pending row teasel_cwe:clocks:*:
+remove the row``. The row is removed in the same commit as this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - slack
+     - open
+     - setup -289.0 ps at SS (724 of 23,469 endpoints, -44.3 ns), -9.6 ps at
+       TT (1 endpoint), both ``_62719_/QN`` to
+       ``u_entry_ctrl.freed_count_q[0]``; +135.3 ps at FF; hold -9.0 ps at FF
+       (71 endpoints, ``u_compare.old_q[246]`` to ``u_response.u_old_low``
+       ``wd_in[246]``), +6.8 ps at SS, +4.6 ps at TT; output setup and hold
+       pass in both modes; shift setup passes with 4.48 ns
+   * - clocks
+     - pass (its stale pending row fails)
+     - port registers of clk within 33.8 ps (SS), 33.3 ps (TT), 32.0 ps (FF)
+       of their mean (limit 47.05 ps); clock-pin slew 56.2 ps at TT, 0 of
+       10,357 pins over 60 ps
+   * - electrical
+     - open
+     - 282 pins over 250 ps of slew at SS (worst 589 ps at ``_41986_/A``), 93
+       at TT, 75 at FF; capacitance and fanout pass
+   * - ir
+     - pass
+     - 1.10% on VSS, 1.21% on VDD (7.65 mV at ``u_meta_enables``)
+   * - power
+     - pass
+     - 126.9 mW at SS (estimate)
+   * - routing, drc, lvs
+     - pass
+     - 0 of 54,118 nets open, 0 shorts, 0 router rule violations; 0 judged
+       deck markers on 98 windows; LVS 0 shorts, 0 opens
+   * - goals
+     - open
+     - 4.010 cycles per operation against 4.0
+
+Against the commit 3668448 pass, setup at SS is 60.7 ps better, setup at TT
+38.4 ps better, hold at FF 23.7 ps better, and the clock-pin slew now passes
+(the clock groups bounded by span, ``runs/clock_tree.rst``). The macros have
+typical-only views, so the timing, power and IR figures are estimates. The
+project's own figures script (``make figures``), the scan flush and the reset
+simulation were not run on this database.

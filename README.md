@@ -10,11 +10,11 @@ The picture (`make picture`, drawn from the final database of the density-0.50 p
 
 ## Status
 
-The design is **not signed off**. The figures below come from the commit 3668448 flow. The flow has changed since (clock groups bounded by span as well as count, no hold repair on the global route's estimate, hold repaired by delay cells on the endpoints' own pins on the extracted route, extraction in a stage of its own); the records of the later pass are in `runs/clock_tree.rst` and `runs/routing.rst`, and no sign-off run of it is recorded here yet. Its repair stage with the whole design rerouted after repair (commit 733c699 flow) routed clean but read -423.7 ps of setup and -63.5 ps of hold on its final database, from delay cells aimed at a macro's corner instead of its pin and from the clock's reroute; both are fixed in the stage (commit c70c48a), and that pass was not signed off. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The current flow (commit 3668448) builds the density-0.50 pass through GDS, and its whole sign-off run ends SIGNOFF OPEN: 24 checks pass, among them routing (0 violations, opens and shorts), DRC (0 judged markers), LVS, IR drop (1.21%), power and the port-register clock window; slack, clock-pin slew, slew (electrical) and the rate goal are open and listed in `signoff/pending` with their figures and causes (`runs/signoff.rst`). Setup misses by 349.7 ps at SS and hold by 32.7 ps at FF. The causes found are the hold repair's delay cells on setup-critical stems, three leaves of the tree that arrive about 100 ps late after routing, clock-gate clones whose register groups are bounded by count but not by size, and a repair stage whose slew and hold repair is judged on the route that it then replaces (`runs/routing.rst`, `runs/clock_tree.rst`).
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit c70c48a flow: clock groups bounded by span as well as count, no hold repair on the global route's estimate, extraction in a stage of its own, repair on the extracted route with hold mended by delay cells on the endpoints' own pins, then a whole reroute that keeps the clock wires) ends SIGNOFF FAIL: 24 checks pass, among them routing (0 opens, 0 shorts, 0 violations), DRC (0 judged markers), LVS, IR drop (1.21%), power, and the clock check's items (port registers within 33.8 ps, clock-pin slew 56.2 ps); the clock check fails only on its pending row, under which nothing failed any more, and that row is now removed. Slack (setup -289.0 ps at SS, -9.6 ps at TT, hold -9.0 ps at FF), slew (electrical, 282 pins at SS) and the rate goal are open and listed in `signoff/pending` with their figures and causes (`runs/signoff.rst`, `runs/routing.rst`). The setup cone is logic depth into the freed-entry count (23 cells, over the period at SS before any repair), made worse by global-route detours of the reroute after repair; the proposed fix, registering the merge stage's zero test ahead of its register, is an RTL change after freeze and is not made. Rows below that name the commit 3668448 flow (cells, utilization, SLVT share, scan flush, reset simulation, clock figures) were not rerun on the latest database. The ECO (revised pin plan) and its sign-off were last run on the commit 3668448 base and have not been rerun on the latest one.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS, hold also at FF | setup -349.7 ps at SS (1,294 endpoints, -113.1 ns), -48.0 ps at TT; hold -32.7 ps at FF (119 endpoints) (open) | `signoff run`, commit 3668448 flow; `runs/signoff.rst` |
+| core clock | 941 ps at SS, hold also at FF | setup -289.0 ps at SS (724 endpoints, -44.3 ns), -9.6 ps at TT (1 endpoint); hold -9.0 ps at FF (71 endpoints, macro write-data pins) (open) | `signoff run`, commit c70c48a flow; `runs/signoff.rst` |
 | cells | about 46,000 planned | 40,516 after synthesis (macros included); 52,644 standard cells on the final database (+14.4%, taps and fill not counted) | sign-off size check and `make figures DB=build/flow/final.odb`, commit 3668448 flow |
 | utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um); 59.0% on the final database | `make floorplan`, commit ec18365; `make figures DB=build/flow/final.odb`, commit 3668448 flow |
 | SLVT share | at most 28% of cells | 5.6% on the final database | `make figures DB=build/flow/final.odb`, commit 3668448 flow |
@@ -24,12 +24,12 @@ The design is **not signed off**. The figures below come from the commit 3668448
 | interval between completions on one line | one round trip plus turnaround | 50 cycles at a 45-cycle round trip | bench `+test=same_line`, commit ec18365 |
 | coverage | 90% of lines and branches | 100% (562 of 562) and 100% (271 of 271), three exclusions with reasons | `signoff run --only coverage`, commit ec18365 |
 | mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit ec18365 |
-| clock skew at registers | port registers within 5% (47 ps) of their mean; clock-pin slew 60 ps at TT | port registers within 38.7 ps (SS), 35.0 ps (TT), 35.3 ps (FF) of their mean (pass); clock-pin slew 147.3 ps at TT on 302 pins (open) | `signoff run`, commit 3668448 flow |
+| clock skew at registers | port registers within 5% (47 ps) of their mean; clock-pin slew 60 ps at TT | port registers within 33.8 ps (SS), 33.3 ps (TT), 32.0 ps (FF) of their mean (pass); clock-pin slew 56.2 ps at TT, no pin over (pass) | `signoff run`, commit c70c48a flow |
 | global routing | no overflow | 0 overflowed edges after extra iterations, on the global route and on the whole new route of the repair stage | `make global_route`, `make route_repair`, commit 3668448 flow; `runs/routing.rst` |
-| detailed routing, DRC, LVS | clean | 0 router violations after 8 iterations (55 min at 12 threads), 0 antenna violations; sign-off routing, DRC (0 judged markers on 98 windows) and LVS (0 shorts, 0 opens) pass | `make route_repair`, `signoff run`, commit 3668448 flow |
-| static IR drop | 2% per rail with the macro powers | 0.88% (VSS), 1.21% (VDD, 7.65 mV at `u_meta_enables`) (pass) | `signoff run`, commit 3668448 flow (estimates: typical-only macro views) |
-| power | reported | 125.8 mW at SS, 103.2 mW of it in the macros, their Liberty power and the specification's macro powers together (estimate) | `signoff run`, commit 3668448 flow |
-| slew | 250 ps (SDC) | 345 pins over at SS, worst 671 ps; capacitance passes (open) | `signoff run`, commit 3668448 flow |
+| detailed routing, DRC, LVS | clean | 0 router violations after 7 iterations of the repair stage's reroute; sign-off routing (0 of 54,118 nets open, 0 shorts), DRC (0 judged markers on 98 windows) and LVS (0 shorts, 0 opens) pass | `make route_repair`, `signoff run`, commit c70c48a flow |
+| static IR drop | 2% per rail with the macro powers | 1.10% (VSS), 1.21% (VDD, 7.65 mV at `u_meta_enables`) (pass) | `signoff run`, commit c70c48a flow (estimates: typical-only macro views) |
+| power | reported | 126.9 mW at SS, the macros' Liberty power and the specification's macro powers included (estimate) | `signoff run`, commit c70c48a flow |
+| slew | 250 ps (SDC) | 282 pins over at SS, worst 589 ps; capacitance and fanout pass (open) | `signoff run`, commit c70c48a flow |
 | scan shift, reset simulation, clock figures | every chain, no unknown control output, clk register spread 60 ps | 16 chains of 330 to 669 flip-flops shift; 2,698 samples known; clk registers spread 71.1 ps (open), macros 22.4 to 37.2 ps ahead of the register mean | `make scan-flush`, `make reset-sim`, `make figures DB=build/flow/final.odb`, commit 3668448 flow |
 
 The macros have typical-only timing views, so every slack figure is an estimate.
