@@ -5,6 +5,18 @@ read_db $build/route.odb
 read_libraries
 set block [ord::get_db_block]
 
+# SETTINGS OF THIS STAGE
+# The second repair round works on the estimate of the new global route. In the commit c70c48a
+# pass, repair on the extracted route left setup at -121.4 ps and hold at +2.9 ps, but the
+# extraction of the new route read -289.0 ps, hold -9.0 ps and 282 slew pins at SS: the nets that
+# repair had made carried no parasitics, since the route's SPEF does not know them, so the timer
+# saw them without wires. The new route's own estimate saw -220.8 ps, -17.0 ps hold and most of
+# the slew pins (runs/routing.rst). The margins cover what that estimate still missed against
+# the extraction of the same route: slew and capacitance 15% of the limit, hold 10 ps.
+set reroute_slew_margin 15
+set reroute_cap_margin 15
+set reroute_hold_margin 10
+
 # PARASITICS
 # Extracted from the detailed route by the route_extract stage, in a session of its own, so that
 # the wires that stay keep the router's patches. Each corner reads the SPEF, as in the final stage.
@@ -64,74 +76,87 @@ proc hold_endpoints {margin} {
 
 set dbu [$block getDbUnitsPerMicron]
 set hold_pin_count 0
-for {set round 0} {$round < $hold_pin_rounds} {incr round} {
-    set added 0
-    set skipped 0
-    foreach {name slack} [hold_endpoints $hold_margin] {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            incr skipped
-            continue
+proc load_pin_delay_cells {margin label} {
+    global hold_pin_rounds hold_pin_step hold_pin_cells setup_margin hold_pin_count dbu
+    for {set round 0} {$round < $hold_pin_rounds} {incr round} {
+        set added 0
+        set skipped 0
+        foreach {name slack} [hold_endpoints $margin] {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                incr skipped
+                continue
+            }
+            set step [expr {min(int(($margin - $slack) / $hold_pin_step), [llength $hold_pin_cells] / 2 - 1)}]
+            lassign [lrange $hold_pin_cells [expr {2 * $step}] [expr {2 * $step + 1}]] cell slow_delay
+            if {[get_property $pin slack_max] < $setup_margin + $slow_delay} {
+                incr skipped
+                continue
+            }
+            # At the pin itself: a macro's origin lies at its corner, up to 75 um from its pins, and
+            # 45 delay cells aimed there in the commit 733c699 pass were legalized 50 to 75 um from
+            # their macro pins (runs/routing.rst).
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name holdpin_${hold_pin_count}_ -net_name holdpin_${hold_pin_count}_net_
+            incr hold_pin_count
+            incr added
         }
-        set step [expr {min(int(($hold_margin - $slack) / $hold_pin_step), [llength $hold_pin_cells] / 2 - 1)}]
-        lassign [lrange $hold_pin_cells [expr {2 * $step}] [expr {2 * $step + 1}]] cell slow_delay
-        if {[get_property $pin slack_max] < $setup_margin + $slow_delay} {
-            incr skipped
-            continue
-        }
-        # At the pin itself: a macro's origin lies at its corner, up to 75 um from its pins, and
-        # 45 delay cells aimed there in the commit 733c699 pass were legalized 50 to 75 um from
-        # their macro pins (runs/routing.rst).
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name holdpin_${hold_pin_count}_ -net_name holdpin_${hold_pin_count}_net_
-        incr hold_pin_count
-        incr added
+        puts "route_repair: $label hold round $round, $added load-pin delay cells added, $skipped endpoints left for want of setup slack or a cell pin"
+        if {!$added} break
     }
-    puts "route_repair: hold round $round, $added load-pin delay cells added, $skipped endpoints left for want of setup slack or a cell pin"
-    if {!$added} break
 }
+load_pin_delay_cells $hold_margin "extracted route"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # LEGALIZATION
 # Only the new and resized cells may move.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        lappend changed $inst
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-# How far legalization took each delay cell from the pin that it serves.
-set far 0
-set farthest 0.0
-foreach inst [$block getInsts] {
-    if {![string match holdpin_* [$inst getName]]} continue
-    lassign [$inst getLocation] cx cy
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        lassign [$iterm getAvgXY] found px py
-        set distance [expr {(abs($px - $cx) + abs($py - $cy)) / double($dbu)}]
-        set farthest [expr {max($farthest, $distance)}]
-        if {$distance > 10} {
-            incr far
+proc legalize_changed {block cells_before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            lappend changed $inst
+        } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+    return $changed
 }
-puts "route_repair: delay cells over 10 um from their pin: $far, farthest [format %.1f $farthest] um"
+
+# How far legalization took each delay cell from the pin that it serves.
+proc report_delay_cell_distance {block dbu} {
+    set far 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        if {![string match holdpin_* [$inst getName]]} continue
+        lassign [$inst getLocation] cx cy
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [$iterm getAvgXY] found px py
+            set distance [expr {(abs($px - $cx) + abs($py - $cy)) / double($dbu)}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > 10} {
+                incr far
+            }
+        }
+    }
+    puts "route_repair: delay cells over 10 um from their pin: $far, farthest [format %.1f $farthest] um"
+}
+
+set changed [legalize_changed $block $cells_before]
+report_delay_cell_distance $block $dbu
 
 # REROUTE
 # Every signal wire off the clock tree is removed and the design is routed again from a new global
@@ -153,8 +178,42 @@ foreach net [$block getNets] {
 }
 puts "route_repair: [llength $changed] cells added or resized, $destroyed nets unrouted"
 pin_access
+# Resistance-aware: the critical nets (the router's stock 10% with the worst slack, named here)
+# go to the layers of lower resistance. On the placement of the commit c70c48a pass this took the
+# new route's estimate from -220.8 ps (576 endpoints) to -29.3 ps (6 endpoints) at no overflow,
+# with 2% less wire (runs/routing.rst).
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -critical_nets_percentage 10 -resistance_aware \
     -congestion_report_file $build/congestion_route_repair.rpt -verbose
+
+# REPAIR ON THE NEW GLOBAL ROUTE
+# Every net now has a route, so the timer sees the nets that the first round made. Repair works on
+# the global route's estimate, which the resizer keeps up to date as it changes nets; the delay
+# cells and the legalization that follow are routed by the incremental global route.
+estimate_parasitics -global_routing
+puts "route_repair: estimate on the new global route"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set cells_before [cell_state $block]
+repair_design -slew_margin $reroute_slew_margin -cap_margin $reroute_cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
+    -skip_gate_cloning -skip_pin_swap -verbose
+global_route -start_incremental
+load_pin_delay_cells $reroute_hold_margin "global route"
+set changed_again [legalize_changed $block $cells_before]
+global_route -end_incremental -critical_nets_percentage 10 -resistance_aware \
+    -congestion_report_file $build/congestion_route_repair2.rpt
+report_delay_cell_distance $block $dbu
+estimate_parasitics -global_routing
+puts "route_repair: [llength $changed_again] cells added or resized on the new global route"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The globally routed state, so that the detailed route can be tried again without the repair.
+write_db $build/route_repair_global.odb
 
 filler_placement [fill_masters]
 global_connect

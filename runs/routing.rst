@@ -664,3 +664,77 @@ the same placement was not found in this pass: both come from a plain
 (``flow/global_route.tcl`` after its repair, ``flow/route_repair.tcl``), and
 the per-net wire comparison of the two routes was not made. The setup cone is the logic-depth path named
 above, which the register-ahead-of-the-zero-test change would shorten.
+
+Global-route trials on the repaired placement of the commit c70c48a pass
+-----------------------------------------------------------------------
+
+A scratch script read ``route_repaired.odb`` with ``route_repaired.spef``
+(worst slack -288.98 ps, hold -9.02 ps, as in the final stage), removed the
+fill and every signal wire off the clock tree (52,502 nets), and ran the
+repair stage's global route again with three option sets, 4 threads each,
+then timed the design on the global route's own estimate
+(``estimate_parasitics -global_routing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - options
+     - runtime
+     - wirelength
+     - setup (worst, TNS, endpoints)
+     - hold
+     - slew report lines
+   * - none (as in the stage)
+     - 22.6 min
+     - 969,852 um
+     - -220.79 ps, -16.50 ns, 576
+     - -16.96 ps
+     - 224
+   * - ``-critical_nets_percentage 10``
+     - 21.4 min
+     - 969,852 um
+     - -220.79 ps, -16.50 ns, 576
+     - -16.96 ps
+     - 224
+   * - ``-critical_nets_percentage 10 -resistance_aware``
+     - 28.4 min
+     - 949,915 um
+     - -29.29 ps, -0.09 ns, 6
+     - -16.96 ps
+     - 141
+
+The first two are identical to the last digit: this router's stock
+percentage of critical nets is already 10 (the router orders those nets last
+when it rips up and reroutes), so that option alone is what the stage already
+had. With ``-resistance_aware`` the router puts those critical nets on the
+layers of lower resistance, and the estimate of the same placement went from
+-220.79 to -29.29 ps with 2% less wire and still no overflow (36.58% of the
+resource, M7 13.7%). The fanout-1 net ``_24579_`` (driver at x = 97 um, load
+at x = 49 um) read 10.8 fF of wire on the plain route's estimate and 8.7 fF
+on the resistance-aware one. That is a global-route estimate, not an
+extraction: the detailed route decides the figure.
+
+What the trial does show is the difference between the timers. The repair
+stage repaired on ``route.spef`` and read -121.37 ps and +2.87 ps hold
+afterwards; the same cells and placement read -220.79 ps on their own new
+global route and -288.98 ps extracted. The SPEF of the old route has no
+parasitics for the nets that repair made or split (1,542 cells: buffers,
+resized drivers and the 837 load-pin delay cells), so the timer saw those
+nets without wires, and repair stopped on figures that the wires then undid;
+slew that repair passed (the new buffers' and the delay cells' driver nets)
+came back on the new route. This explanation is reasoned from how the timer
+takes parasitics from a SPEF; it was not measured net by net. The remaining
+gap, -220.79 ps on the estimate against -288.98 ps extracted on the same
+route, is the estimate's own error against the extraction.
+
+Fix (the commit that follows this record): the repair stage's new global
+route is resistance-aware, and after it the
+repair stage repairs a second time on the global route's estimate, which the
+resizer keeps up to date as it changes nets: slew and capacitance with a 15%
+margin, setup as in the first round, and load-pin delay cells with a 10 ps
+hold margin, in an incremental global route with only the new and resized
+cells legalized. The margins are what the estimate still missed against the
+extraction of the same route (setup 68 ps, slew 58 report lines, hold 8 ps
+the other way). The globally routed state is written to
+``route_repair_global.odb``, so that the detailed route can be tried again
+without the repair.
