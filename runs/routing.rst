@@ -738,3 +738,46 @@ extraction of the same route (setup 68 ps, slew 58 report lines, hold 8 ps
 the other way). The globally routed state is written to
 ``route_repair_global.odb``, so that the detailed route can be tried again
 without the repair.
+
+Pass of the commit 6fcdca3 flow: resistance-aware reroute, second repair round
+------------------------------------------------------------------------------
+
+Same ``route.odb`` and ``route.spef``. The first round gave the figures above
+again (1,542 cells, -121.37 ps, +2.87 ps hold on the old route's SPEF). The
+resistance-aware global route had no overflow (36.66% of the resource,
+952,515 um, 28.1 min), and its own estimate read -29.37 ps setup (TNS
+-93.1 ps) and -16.96 ps hold. The second round on that estimate added or
+resized 1,186 cells (643 of them load-pin delay cells, in two rounds, none
+more than 5.0 um from its pin) and read::
+
+    route_repair: 1186 cells added or resized on the new global route
+    worst slack max 11.43
+    worst slack min 2.73
+    tns max 0.00
+
+with no slew, capacitance or fanout violator on the estimate. The detailed
+route (12 threads, 68.6 min, peak 29.0 GB) converged in 26 iterations::
+
+    violations by iteration: 16297, 1347, 784, 37, 12, 12, 2 (18 iterations), 1, 0
+
+The stage took 7,115 s, the final stage 230 s. Final, extracted, SS and FF::
+
+    Design area 21787 um^2 48% utilization.
+    worst slack max -5.23
+    worst slack min -21.08
+    tns max -5.23
+
+Setup moved from -288.98 ps (724 endpoints) to -5.23 ps (1 endpoint,
+``u_compare.merge_error_q`` to ``u_entry_ctrl.freed_count_q[0]``, the cone
+named above), and slew from 282 pins to 9 (worst 284 ps at
+``place13961/A``). Hold got worse: -21.08 ps at FF on 96 endpoints (256 ps
+in all), the worst on the address pins of ``u_response.u_old_low``
+(``u_response.old_entry_q[5]`` to ``addr_in[5]``, no delay cell on it). The
+second round judged hold on the global route's estimate, which put hold at
++2.73 ps after its delay cells: for these endpoints that estimate was about
+24 ps more hopeful than the extraction. Which nets the estimate misjudged
+(the new data routes, or the clock nets, which keep their real wires but are
+timed on their global routes in the estimate) was not measured. Next: time
+the clock nets on their extracted wires in the second round, or a hold round
+on the extraction after the detailed route, with an incremental route of the
+few delay cells that it adds.

@@ -265,3 +265,12 @@ Runs
      - 0 router violations after 7 iterations; deck 0 judged markers; LVS 0 shorts, 0 opens
      - 7,617 (cells without macros)
      - ``routing.rst``, ``signoff.rst``
+   * - pass of the commit 6fcdca3 flow: resistance-aware reroute and a second repair round on its estimate
+     - GDS and the whole sign-off run
+     - -5.2 (SS, 1 endpoint); TT and FF pass
+     - -5
+     - -21.1 (FF, 96 endpoints)
+     - 0 after extra iterations
+     - 0 router violations after 26 iterations; deck 0 judged markers; LVS 0 shorts, 0 opens
+     - 7,764 (cells without macros)
+     - ``routing.rst``, ``signoff.rst``

@@ -288,3 +288,76 @@ Against the commit 3668448 pass, setup at SS is 60.7 ps better, setup at TT
 typical-only views, so the timing, power and IR figures are estimates. The
 project's own figures script (``make figures``), the scan flush and the reset
 simulation were not run on this database.
+
+Whole sign-off run of the commit 6fcdca3 flow
+---------------------------------------------
+
+``signoff run signoff/teasel_cwe.toml -j 6 --record`` on the final database
+of the pass with the resistance-aware reroute and the second repair round
+(``runs/routing.rst``), in about 41 minutes beside the ECO's detailed route.
+Its last line::
+
+    SIGNOFF OPEN teasel_cwe (not signed off): 25 passed; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Everything that fails is on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - slack
+     - open
+     - setup -5.2 ps at SS (1 of 23,469 endpoints,
+       ``u_compare.merge_error_q`` to ``u_entry_ctrl.freed_count_q[0]``),
+       +98.0 ps at TT, +144.2 ps at FF; hold -21.1 ps at FF (96 endpoints,
+       256 ps in all, ``u_response.old_entry_q[5]`` to
+       ``u_response.u_old_low`` ``addr_in[5]``) in both modes, +17.1 ps at
+       SS, +5.4 ps at TT; shift setup passes with 4.49 ns
+   * - clocks
+     - pass
+     - port registers of clk within 33.8 ps (SS), 33.3 ps (TT), 32.0 ps (FF)
+       of their mean (limit 47.05 ps); clock-pin slew 54.8 ps at TT, 0 of
+       10,357 pins over 60 ps
+   * - electrical
+     - open
+     - 9 pins over 250 ps of slew at SS in both modes (worst 284 ps at
+       ``place13961/A``), none at TT or FF; capacitance and fanout pass
+   * - ir
+     - pass
+     - 1.09% on VSS, 1.21% on VDD (7.65 mV at ``u_meta_enables``)
+   * - power
+     - pass
+     - 126.9 mW at SS (estimate)
+   * - routing, drc, lvs
+     - pass
+     - 0 of 55,284 nets open, 0 shorts, 0 router rule violations; deck 0
+       judged markers; LVS 0 shorts, 0 opens
+   * - goals
+     - open
+     - 4.010 cycles per operation against 4.0
+
+Against the commit c70c48a pass, setup at SS is 283.8 ps better (724
+endpoints to 1), setup at TT passes, slew fell from 282 pins to 9, and hold
+at FF is 12.1 ps worse (71 endpoints to 96). The macros have typical-only
+views, so the timing, power and IR figures are estimates.
+
+The project's own checks on the same database: ``make scan-flush`` passes
+(16 chains, 10,353 flip-flops, 330 to 669 to a chain); ``make reset-sim``
+passes (2,698 samples known over 96 clk cycles); ``make figures
+DB=build/flow/final.odb`` fails on two items, listed in
+``signoff/pending`` under ``figures``::
+
+    PASS SLVT share 5.5% (2839 of 51850 standard cells, taps and fill not counted), limit 28%
+    PASS utilization of the L core 59.0%, limit 70% (7764 um2 of cells and 13853 um2 of macros over a core of 36661 um2, 56.1% of the die, taps and fill not counted)
+    PASS cell count 51850 against the planned 46000, +12.7%, limit +-25% (taps and fill not counted)
+    FAIL clk registers: insertion min 338.9 max 457.3 mean 370.7 ps over 10025 clock pins, skew 118.4 ps, limit 60 ps (slow corner, extracted; ...)
+    FAIL clk macros: insertion min 304.5 max 373.1 mean 331.0 ps over 15 clock pins, offset from the register mean -39.7 ps (mean) and +2.4 ps (latest, u_compare.g_array[1].u_low.u_macro/clk), must be below 0
+    PASS hclk registers: insertion min 133.0 max 146.5 mean 141.0 ps over 332 clock pins, skew 13.5 ps, limit 60 ps (slow corner, extracted; ...)
+
+The figures script on the commit c70c48a final database reads the same clock
+figures (118.5 ps, +1.5 ps), so the spread comes from the clock tree of the
+span-bounded clock groups, not from the route repair; the latest register
+(``u_entry_ctrl.row_read_q[22]``) sits behind four ``clkpad`` delay buffers of
+its leaf.
