@@ -183,18 +183,19 @@ Later runs will replace them.
      - insertion delay at SS
      - run
    * - ``clk`` registers (10,025 pins)
-     - 334.6 to 405.6 ps, mean 364.9 ps, spread 71.1 ps
-     - ``make figures DB=build/flow/final.odb`` on the density-0.50 pass, flow
-       of commit 3668448, extracted (run record Clock tree, After routing)
+     - 338.9 to 457.3 ps, mean 370.7 ps, spread 118.4 ps
+     - ``make figures DB=build/flow/final.odb`` on the pass of the commit
+       6fcdca3 flow, extracted (run record Sign-off, the run of that flow)
    * - ``clk`` macros (15 pins)
-     - 301.4 to 342.5 ps, mean 327.6 ps (37.2 ps ahead of the registers'
-       mean, the latest pin 22.4 ps ahead of it)
+     - 304.5 to 373.1 ps, mean 331.0 ps (39.7 ps ahead of the registers'
+       mean, the latest pin 2.4 ps after it)
      - as above
    * - ``clk`` port registers
-     - within 38.7 ps of their mean at SS, 35.0 ps at TT, 35.3 ps at FF
+     - within 33.8 ps of their mean at SS (mean 346.2 ps by the sign-off
+       command's own measure), 33.3 ps at TT, 32.0 ps at FF
      - ``signoff run signoff/teasel_cwe.toml`` on the same database
    * - ``hclk`` registers (332 pins)
-     - 137.8 to 153.2 ps, mean 146.7 ps
+     - 133.0 to 146.5 ps, mean 141.0 ps
      - ``make figures DB=build/flow/final.odb``, as for ``clk``
 
 Insertion at the fast corner is not recorded apart from the port registers'
@@ -204,15 +205,16 @@ The top's tree must allow for these points.
 
 * The port budgets count from the registers' mean arrival. A register at the
   top that talks to the block should get its edge about as late as the block's
-  mean, about 365 ps after the edge at the ``clk`` pin on the run above, and
-  about 147 ps after the ``hclk`` pin. The top's tree builder must be given
+  mean, about 371 ps after the edge at the ``clk`` pin on the run above, and
+  about 141 ps after the ``hclk`` pin. The top's tree builder must be given
   these figures as the insertion delay of the two pins, or it will balance the
   pins themselves against the top's registers.
 * The Liberty views are written with the tree propagated, so their arcs from
   the clock pins already contain the insertion delay.
 * The specification allows the block's port registers 47 ps (5% of the period)
-  around their mean. On the run above they stay within 38.7 ps at every
-  corner.
+  around their mean. On the run above they stay within 33.8 ps at every
+  corner. The spread over all ``clk`` registers (118.4 ps) is wider than the
+  project's own 60 ps figure and is listed as open.
 
 Resets
 ------
@@ -270,8 +272,8 @@ Scan
 The block has 16 mux-D scan chains, stitched by location after global placement.
 Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain. On the
-density-0.50 pass the chains hold 10,353 flip-flops, 330 to 669 to a chain
-(``make scan-flush``, flow of commit 3668448). The stitch stage writes the order
+pass of the commit 6fcdca3 flow the chains hold 10,353 flip-flops, 330 to 669
+to a chain (``make scan-flush`` on its ``final.v``). The stitch stage writes the order
 of each chain to ``build/flow/scan_chains.txt``.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets inactive, and
@@ -303,11 +305,11 @@ VDD and VSS. That is the block's share, measured from its M9 pins. The drop in
 the top's grid down to those pins adds to it, so the chip's budget must hold the
 top's drop in addition to the block's 12.6 mV.
 
-On the density-0.50 pass the drop was 0.88% on VSS and 1.21% on VDD (7.65 mV,
-at ``u_meta_enables``), against the 2%. The power was 125.8 mW at SS, about
-200 mA at 0.63 V, with the workload run's activity and the macro powers of the
-specification (``signoff run signoff/teasel_cwe.toml``, flow of commit
-3668448, an estimate). The first routed pass, with one M5 strap set for every
+On the pass of the commit 6fcdca3 flow the drop was 1.09% on VSS and 1.21% on
+VDD (7.65 mV, at ``u_meta_enables``), against the 2%. The power was 126.9 mW
+at SS, about 201 mA at 0.63 V, with the workload run's activity and the macro
+powers of the specification (``signoff run signoff/teasel_cwe.toml``, an
+estimate). The first routed pass, with one M5 strap set for every
 macro, dropped 12.0%; its record is in the run record Power grid.
 
 Views

@@ -6,31 +6,31 @@ The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) in an L-shaped out
 
 ![Routed design](runs/routed.png)
 
-The picture (`make picture`, drawn from the final database of the density-0.50 pass, commit 3668448 flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7: the old-image, payload and mask pairs stacked in the west region with their pins facing east, the corridor under them, the compare pair in the south-east corner, and the notch cut out at the north-east.
+The picture (`make picture`, drawn from the final database of the commit 6fcdca3 flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7: the old-image, payload and mask pairs stacked in the west region with their pins facing east, the corridor under them, the compare pair in the south-east corner, and the notch cut out at the north-east.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit c70c48a flow: clock groups bounded by span as well as count, no hold repair on the global route's estimate, extraction in a stage of its own, repair on the extracted route with hold mended by delay cells on the endpoints' own pins, then a whole reroute that keeps the clock wires) ends SIGNOFF FAIL: 24 checks pass, among them routing (0 opens, 0 shorts, 0 violations), DRC (0 judged markers), LVS, IR drop (1.21%), power, and the clock check's items (port registers within 33.8 ps, clock-pin slew 56.2 ps); the clock check fails only on its pending row, under which nothing failed any more, and that row is now removed. Slack (setup -289.0 ps at SS, -9.6 ps at TT, hold -9.0 ps at FF), slew (electrical, 282 pins at SS) and the rate goal are open and listed in `signoff/pending` with their figures and causes (`runs/signoff.rst`, `runs/routing.rst`). The setup cone is logic depth into the freed-entry count (23 cells, over the period at SS before any repair), made worse by global-route detours of the reroute after repair; the proposed fix, registering the merge stage's zero test ahead of its register, is an RTL change after freeze and is not made. Rows below that name the commit 3668448 flow (cells, utilization, SLVT share, scan flush, reset simulation, clock figures) were not rerun on the latest database. The ECO (revised pin plan) and its sign-off were last run on the commit 3668448 base and have not been rerun on the latest one.
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit 6fcdca3 flow: repair on the extracted route with hold mended by delay cells on the endpoints' own pins, a whole resistance-aware reroute that keeps the clock wires, and a second repair round on that route's estimate) ends SIGNOFF OPEN: 25 checks pass, among them routing (0 opens, 0 shorts, 0 violations), DRC, LVS, IR drop (1.21%), power and clocks (port registers within 33.8 ps, clock-pin slew 54.8 ps), and every failure stands in `signoff/pending` with its figure and cause: slack (setup -5.2 ps at SS on 1 endpoint, hold -21.1 ps at FF on 96 endpoints at the old-image macro's address pins), slew (electrical, 9 pins at SS, worst 284 ps) and the rate goal (4.010 cycles per operation). The setup endpoint ends the logic-depth cone into the freed-entry count; the proposed fix, registering the merge stage's zero test ahead of its register, is an RTL change after freeze and is not made. The project's own figures script fails on the clk register spread (118.4 ps against 60 ps) and on the latest macro clock pin (2.4 ps after the register mean); the scan flush and the reset simulation pass (`runs/signoff.rst`). The ECO (revised pin plan) on this base and its sign-off are described under the ECO heading of `runs/eco.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS, hold also at FF | setup -289.0 ps at SS (724 endpoints, -44.3 ns), -9.6 ps at TT (1 endpoint); hold -9.0 ps at FF (71 endpoints, macro write-data pins) (open) | `signoff run`, commit c70c48a flow; `runs/signoff.rst` |
-| cells | about 46,000 planned | 40,516 after synthesis (macros included); 52,644 standard cells on the final database (+14.4%, taps and fill not counted) | sign-off size check and `make figures DB=build/flow/final.odb`, commit 3668448 flow |
-| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um); 59.0% on the final database | `make floorplan`, commit ec18365; `make figures DB=build/flow/final.odb`, commit 3668448 flow |
-| SLVT share | at most 28% of cells | 5.6% on the final database | `make figures DB=build/flow/final.odb`, commit 3668448 flow |
+| core clock | 941 ps at SS, hold also at FF | setup -5.2 ps at SS (1 endpoint, -5 ps in all), +98.0 ps at TT, +144.2 ps at FF; hold -21.1 ps at FF (96 endpoints, old-image macro address pins), +17.1 ps at SS, +5.4 ps at TT (open) | `signoff run`, commit 6fcdca3 flow; `runs/signoff.rst` |
+| cells | about 46,000 planned | 40,516 after synthesis (macros included); 51,850 standard cells on the final database (+12.7%, taps and fill not counted) | sign-off size check and `make figures DB=build/flow/final.odb`, commit 6fcdca3 flow |
+| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um); 59.0% on the final database | `make floorplan`, commit ec18365; `make figures DB=build/flow/final.odb`, commit 6fcdca3 flow |
+| SLVT share | at most 28% of cells | 5.5% on the final database | `make figures DB=build/flow/final.odb`, commit 6fcdca3 flow |
 | rate at the round-trip bound | 4.0 cycles per operation | 4.010 (open) | bench `+test=workload`, `signoff run --only bench`, commit ec18365 |
 | rate at a round trip of 4 x ENTRIES | reported only | 4.114 cycles per operation | bench `+test=workload_at_bound`, commit ec18365 |
 | last R beat to first W beat | at most 7 cycles | 5 (9 with R beats bunched) | bench `+test=latency`, commit ec18365 |
 | interval between completions on one line | one round trip plus turnaround | 50 cycles at a 45-cycle round trip | bench `+test=same_line`, commit ec18365 |
 | coverage | 90% of lines and branches | 100% (562 of 562) and 100% (271 of 271), three exclusions with reasons | `signoff run --only coverage`, commit ec18365 |
 | mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit ec18365 |
-| clock skew at registers | port registers within 5% (47 ps) of their mean; clock-pin slew 60 ps at TT | port registers within 33.8 ps (SS), 33.3 ps (TT), 32.0 ps (FF) of their mean (pass); clock-pin slew 56.2 ps at TT, no pin over (pass) | `signoff run`, commit c70c48a flow |
-| global routing | no overflow | 0 overflowed edges after extra iterations, on the global route and on the whole new route of the repair stage | `make global_route`, `make route_repair`, commit 3668448 flow; `runs/routing.rst` |
-| detailed routing, DRC, LVS | clean | 0 router violations after 7 iterations of the repair stage's reroute; sign-off routing (0 of 54,118 nets open, 0 shorts), DRC (0 judged markers on 98 windows) and LVS (0 shorts, 0 opens) pass | `make route_repair`, `signoff run`, commit c70c48a flow |
-| static IR drop | 2% per rail with the macro powers | 1.10% (VSS), 1.21% (VDD, 7.65 mV at `u_meta_enables`) (pass) | `signoff run`, commit c70c48a flow (estimates: typical-only macro views) |
-| power | reported | 126.9 mW at SS, the macros' Liberty power and the specification's macro powers included (estimate) | `signoff run`, commit c70c48a flow |
-| slew | 250 ps (SDC) | 282 pins over at SS, worst 589 ps; capacitance and fanout pass (open) | `signoff run`, commit c70c48a flow |
-| scan shift, reset simulation, clock figures | every chain, no unknown control output, clk register spread 60 ps | 16 chains of 330 to 669 flip-flops shift; 2,698 samples known; clk registers spread 71.1 ps (open), macros 22.4 to 37.2 ps ahead of the register mean | `make scan-flush`, `make reset-sim`, `make figures DB=build/flow/final.odb`, commit 3668448 flow |
+| clock skew at registers | port registers within 5% (47 ps) of their mean; clock-pin slew 60 ps at TT | port registers within 33.8 ps (SS), 33.3 ps (TT), 32.0 ps (FF) of their mean (pass); clock-pin slew 54.8 ps at TT, no pin over (pass) | `signoff run`, commit 6fcdca3 flow |
+| global routing | no overflow | 0 overflowed edges after extra iterations, on the global route and on the resistance-aware new route of the repair stage | `make global_route`, `make route_repair`, commit 6fcdca3 flow; `runs/routing.rst` |
+| detailed routing, DRC, LVS | clean | 0 router violations after 26 iterations of the repair stage's reroute; sign-off routing (0 of 55,284 nets open, 0 shorts), DRC (0 judged markers) and LVS (0 shorts, 0 opens) pass | `make route_repair`, `signoff run`, commit 6fcdca3 flow |
+| static IR drop | 2% per rail with the macro powers | 1.09% (VSS), 1.21% (VDD, 7.65 mV at `u_meta_enables`) (pass) | `signoff run`, commit 6fcdca3 flow (estimates: typical-only macro views) |
+| power | reported | 126.9 mW at SS, the macros' Liberty power and the specification's macro powers included (estimate) | `signoff run`, commit 6fcdca3 flow |
+| slew | 250 ps (SDC) | 9 pins over at SS, worst 284 ps, none at TT or FF; capacitance and fanout pass (open) | `signoff run`, commit 6fcdca3 flow |
+| scan shift, reset simulation, clock figures | every chain, no unknown control output, clk register spread 60 ps, macros ahead of the register mean | 16 chains of 330 to 669 flip-flops shift (pass); 2,698 samples known (pass); clk registers spread 118.4 ps, latest macro 2.4 ps after the register mean (open) | `make scan-flush`, `make reset-sim`, `make figures DB=build/flow/final.odb`, commit 6fcdca3 flow |
 
 The macros have typical-only timing views, so every slack figure is an estimate.
 
@@ -57,7 +57,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | `make model` | the two Murphi models (needs the `rumur` package) |
 | `make picture` | draws `runs/routed.png` from the routed database, or `runs/placed.png` before routing, with KLayout |
 
-Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), then `route_extract` extracts the routed wires in a session of its own, and `route_repair` repairs slew and setup on those parasitics, puts a delay cell on the pin of each endpoint that misses hold (where its setup slack covers the cell), and routes the whole design again from a new global route, keeping only the clock nets' wires (keeping every wire and rerouting only the touched nets left 5,512 router violations; rerouting the clock too moved some leaves' arrivals by up to 66 ps against the timing that repair had used, `runs/routing.rst`).
+Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), then `route_extract` extracts the routed wires in a session of its own, and `route_repair` repairs slew and setup on those parasitics, puts a delay cell on the pin of each endpoint that misses hold (where its setup slack covers the cell), and routes the whole design again from a new resistance-aware global route, keeping only the clock nets' wires; on that route's estimate it repairs slew, setup and hold a second time, since the old route's SPEF has no parasitics for the nets that the first round made, and then routes in detail (keeping every wire and rerouting only the touched nets left 5,512 router violations; rerouting the clock too moved some leaves' arrivals by up to 66 ps against the timing that repair had used, `runs/routing.rst`).
 
 `build/` may be a link to a cache folder, and is never committed.
 
