@@ -204,3 +204,59 @@ clock-pin slew 147.3 ps), a new hold miss at SS and TT from ``req_valid`` to
 capacitance limit, and the rate goal; each stands in ``signoff/pending``.
 ``make eco-views`` built the revision's views. The floorplan check of the
 revised pin sides (``make check-floorplan-eco``) was not run on this database.
+
+ECO on the base of the commit 6fcdca3 flow
+------------------------------------------
+
+``make eco`` ran on the final database of the commit 6fcdca3 flow (12 threads
+for the detailed route). ``eco_place`` (about 3 minutes) moved the 670
+write-channel pins to the east edge below the notch, added 250 repeaters on
+wires over 120 um, resized none, and routed 919 nets globally (71,087 um, no
+overflow, 4.49% of the resource). ``eco_route`` (3,540 s) converged::
+
+    [INFO DRT-0199]   Number of violations = 4610.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 173.
+    [INFO DRT-0199]   Number of violations = 58.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 05:54:20, elapsed time = 00:52:37, memory = 23932.36 (MB), peak = 30147.70 (MB)
+
+Its own report, on the extracted route read back (SS and FF)::
+
+    worst slack max -7.68
+    worst slack min -20.96
+    tns max -7.68
+
+The worst setup slack of each port group at SS, by the stage's own report
+(``eco: moved``, placement estimate with the pins moved and the repeaters in;
+``eco: routed``, extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - moved, estimate (ps)
+     - routed, extracted (ps)
+   * - ``req_*`` in / out
+     - +31.9 / +41.5
+     - +8.2 / +40.8
+   * - ``rsp_*`` in / out
+     - +51.9 / +29.6
+     - +41.3 / +37.0
+   * - ``m_axi_aw*`` in / out
+     - +155.7 / +48.5
+     - +157.7 / +33.5
+   * - ``m_axi_w*`` in / out
+     - +125.2 / +61.0
+     - +128.7 / +49.2
+   * - ``m_axi_b*`` in / out
+     - +193.6 / +31.6
+     - +184.0 / +21.4
+
+Repair changed no cell (every port group met its budget after the move), so
+the cells changed are the 250 repeaters. ``make eco-views`` built the
+revision's views (176 s slow, 164 s fast); the LEF comparison passes (every
+port has a pin, 0 side misses). ``make check-floorplan-eco`` passes with the
+revised pin sides, and ``make check-floorplan-eco-bad`` refuses the plan that
+leaves the B channel on the notch.

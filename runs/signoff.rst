@@ -361,3 +361,19 @@ figures (118.5 ps, +1.5 ps), so the spread comes from the clock tree of the
 span-bounded clock groups, not from the route repair; the latest register
 (``u_entry_ctrl.row_read_q[22]``) sits behind four ``clkpad`` delay buffers of
 its leaf.
+
+Release run of the base, commit 6fcdca3 flow
+--------------------------------------------
+
+``signoff run signoff/teasel_cwe.toml -j 5 --release --out
+/var/cache/teasel/release_base`` on the same database (about 60 minutes,
+beside the ECO's sign-off runs). A release run admits nothing open, so the
+pending rows of slack, electrical and goals count as failures. Its last
+line::
+
+    SIGNOFF FAIL teasel_cwe (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The failures are the items of the record run above (setup -5.2 ps at SS on 1
+endpoint, hold -21.1 ps at FF on 96, 9 slew pins at SS, 4.010 cycles per
+operation); ``record`` passes, since the figures lie within 2% of
+``runs/signoff.csv``.
