@@ -260,3 +260,52 @@ revision's views (176 s slow, 164 s fast); the LEF comparison passes (every
 port has a pin, 0 side misses). ``make check-floorplan-eco`` passes with the
 revised pin sides, and ``make check-floorplan-eco-bad`` refuses the plan that
 leaves the B channel on the notch.
+
+``signoff run signoff/teasel_cwe_eco.toml --out build/eco/signoff -j 5
+--record`` (about 57 minutes, beside both release runs)::
+
+    SIGNOFF FAIL teasel_cwe_eco (not signed off): 25 passed; failed: clocks; open: slack, electrical, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The one failure is the pending row of the clock check, under which nothing
+fails any more (``nothing fails under the pending row teasel_cwe_eco:clocks:
+remove the row``); the row is removed in the same commit as this record. The
+clock check's items pass: port registers within 32.1 ps, clock-pin slew
+54.8 ps at TT. ``frozen`` passes (0 changes to ports, logic, clock tree,
+unmoved pins and outline; the 670 moved pins are its listed exception), and
+the goal on the cells changed reads 250 (250 added, 0 resized, 0 moved; limit
+1,500), with 939 nets rerouted. Every mode, ``func_revised`` included, carries
+the base's misses and no new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (commit 6fcdca3 flow)
+     - ECO
+   * - setup at SS (all three functional modes)
+     - -5.2 ps, 1 endpoint
+     - -7.7 ps, 1 endpoint (same cone)
+   * - setup at TT, FF
+     - +98.0 ps, +144.2 ps
+     - +98.6 ps, +145.8 ps
+   * - hold at FF
+     - -21.1 ps, 96 endpoints
+     - -21.0 ps, 47 endpoints
+   * - hold at SS, TT
+     - +17.1 ps, +5.4 ps
+     - +17.1 ps, +5.5 ps
+   * - output setup in ``func_revised`` at SS
+     - (not a mode of the base)
+     - +20.7 ps (``m_axi_bready``)
+   * - slew at SS
+     - 9 pins, worst 284 ps
+     - 9 pins, worst 284 ps
+   * - IR drop, power
+     - 1.21%, 126.9 mW
+     - 1.21%, 127.2 mW (estimates)
+   * - routing, DRC, LVS
+     - pass
+     - pass, 0 router violations
+
+Why 49 fewer endpoints miss hold after the ECO was not looked into (the ECO's
+incremental route rerouted 939 nets, and its own hold repair is none).
