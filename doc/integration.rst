@@ -368,13 +368,18 @@ corners. The following rest on them and are estimates:
 
 These are not measured yet:
 
-* all figures of the revision, whose database, views and sign-off run do not
-  exist yet
-* the insertion delays at the fast corner, and that of ``hclk`` on the routed
-  database
-* a converged detailed route, since the first routed pass stopped after one
-  iteration and leaves routing, DRC and LVS open
+* the insertion delays at the fast corner, apart from the port registers'
+  window
+* a capture mode: no capture SDC and no test patterns exist
 
-The revision's sign-off configuration, which must hold the 470 ps and 489 ps
-budgets, is not written yet either. The chain order in
+These are measured and still miss the specification, on both revisions (the
+run records Sign-off and ECO for the revised pin plan, commit 6fcdca3 flow):
+setup at SS by 5.2 ps on one endpoint of the base (7.7 ps after the ECO),
+hold at FF by 21 ps at the old-image macro's address pins, 9 pins over the
+250 ps slew limit at SS, and the rate at the round-trip bound (4.010 cycles per
+operation against 4.0). The Liberty views carry these paths as they are.
+
+The revision's sign-off configuration is ``signoff/teasel_cwe_eco.toml``; its
+mode ``func_revised`` holds the 470 ps and 489 ps budgets, which the moved
+ports meet. The chain order in
 ``build/flow/scan_chains.txt`` is not part of the views.
