@@ -317,8 +317,8 @@ Views
 
 ``make views`` builds the hand-off set of the base revision from
 ``build/flow/final.odb`` into ``build/flow/views``. It needs the whole flow to
-the final database, which ``make`` builds stage by stage. The revision's set will
-have the same files, built from the ECO database by ``make eco-views``.
+the final database, which ``make`` builds stage by stage. The revision's set has
+the same files, built from the ECO database by ``make eco-views``.
 
 .. list-table::
    :header-rows: 1
