@@ -309,3 +309,14 @@ the base's misses and no new one:
 
 Why 49 fewer endpoints miss hold after the ECO was not looked into (the ECO's
 incremental route rerouted 939 nets, and its own hold repair is none).
+
+``signoff run signoff/teasel_cwe_eco.toml -j 4 --release --out
+/var/cache/teasel/release_eco`` on the same database (about 80 minutes,
+started before the stale clocks row was removed)::
+
+    SIGNOFF FAIL teasel_cwe_eco (not signed off): 26 passed; failed: slack, clocks, electrical, goals; not applicable: antenna, rebuilt, levels, faults
+
+``clocks`` failed only on that stale row (its 24 other items pass), and
+``record`` passes (29 of 29 figures within 2% of ``runs/signoff.csv``).
+Slack, electrical and goals are the open items above, which a release run
+does not admit. The release run was not repeated after the row was removed.

@@ -10,7 +10,9 @@ The picture (`make picture`, drawn from the final database of the commit 6fcdca3
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit 6fcdca3 flow: repair on the extracted route with hold mended by delay cells on the endpoints' own pins, a whole resistance-aware reroute that keeps the clock wires, and a second repair round on that route's estimate) ends SIGNOFF OPEN: 25 checks pass, among them routing (0 opens, 0 shorts, 0 violations), DRC, LVS, IR drop (1.21%), power and clocks (port registers within 33.8 ps, clock-pin slew 54.8 ps), and every failure stands in `signoff/pending` with its figure and cause: slack (setup -5.2 ps at SS on 1 endpoint, hold -21.1 ps at FF on 96 endpoints at the old-image macro's address pins), slew (electrical, 9 pins at SS, worst 284 ps) and the rate goal (4.010 cycles per operation). The setup endpoint ends the logic-depth cone into the freed-entry count; the proposed fix, registering the merge stage's zero test ahead of its register, is an RTL change after freeze and is not made. The project's own figures script fails on the clk register spread (118.4 ps against 60 ps) and on the latest macro clock pin (2.4 ps after the register mean); the scan flush and the reset simulation pass (`runs/signoff.rst`). The ECO (revised pin plan) on this base and its sign-off are described under the ECO heading of `runs/eco.rst`.
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit 6fcdca3 flow: repair on the extracted route with hold mended by delay cells on the endpoints' own pins, a whole resistance-aware reroute that keeps the clock wires, and a second repair round on that route's estimate) ends SIGNOFF OPEN: 25 checks pass, among them routing (0 opens, 0 shorts, 0 violations), DRC, LVS, IR drop (1.21%), power and clocks (port registers within 33.8 ps, clock-pin slew 54.8 ps), and every failure stands in `signoff/pending` with its figure and cause: slack (setup -5.2 ps at SS on 1 endpoint, hold -21.1 ps at FF on 96 endpoints at the old-image macro's address pins), slew (electrical, 9 pins at SS, worst 284 ps) and the rate goal (4.010 cycles per operation). The setup endpoint ends the logic-depth cone into the freed-entry count; the proposed fix, registering the merge stage's zero test ahead of its register, is an RTL change after freeze and is not made. The project's own figures script fails on the clk register spread (118.4 ps against 60 ps) and on the latest macro clock pin (2.4 ps after the register mean); the scan flush and the reset simulation pass (`runs/signoff.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 939 nets rerouted, 0 router violations) and its sign-off run ended SIGNOFF FAIL on one stale pending row alone (clocks, under which nothing failed any more; the row is now removed; the run was not repeated), with slack, electrical and goals open: `frozen` passes, the moved ports meet their revised budgets, and it carries only the base's misses (`runs/eco.rst`).
+
+**Release 1.0** is the commit whose message begins with "Release 1.0", the one that adds this paragraph. It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -31,6 +33,18 @@ The design is **not signed off**. The RTL, testbench, models and the whole flow 
 | power | reported | 126.9 mW at SS, the macros' Liberty power and the specification's macro powers included (estimate) | `signoff run`, commit 6fcdca3 flow |
 | slew | 250 ps (SDC) | 9 pins over at SS, worst 284 ps, none at TT or FF; capacitance and fanout pass (open) | `signoff run`, commit 6fcdca3 flow |
 | scan shift, reset simulation, clock figures | every chain, no unknown control output, clk register spread 60 ps, macros ahead of the register mean | 16 chains of 330 to 669 flip-flops shift (pass); 2,698 samples known (pass); clk registers spread 118.4 ps, latest macro 2.4 ps after the register mean (open) | `make scan-flush`, `make reset-sim`, `make figures DB=build/flow/final.odb`, commit 6fcdca3 flow |
+
+Revised pin plan (ECO, `signoff/teasel_cwe_eco.toml`, on the commit 6fcdca3 base):
+
+| target | limit | measured | source |
+|---|---|---|---|
+| frozen base | logic, clock tree, outline and unmoved pins kept | 0 changes; 670 moved pins as listed | `signoff run`, ECO on the commit 6fcdca3 base |
+| cells changed | at most 1,500 | 250 (250 repeaters added, 0 resized, 0 moved); 939 nets rerouted | as above |
+| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | met; output setup +20.7 ps at SS, input and output hold pass | as above |
+| core clock | 941 ps at SS, hold also at FF | setup -7.7 ps at SS (1 endpoint, the base's cone), hold -21.0 ps at FF (47 endpoints) (open) | as above |
+| slew, IR drop, power | 250 ps; 2% per rail; reported | 9 pins at SS, worst 284 ps (open); 1.21%; 127.2 mW (estimates) | as above |
+| routing, DRC, LVS, clocks | clean; port registers within 47 ps; clock-pin slew 60 ps | pass; 32.1 ps; 54.8 ps | as above |
+| views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | commit 6fcdca3 flow |
 
 The macros have typical-only timing views, so every slack figure is an estimate.
 
