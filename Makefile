@@ -14,7 +14,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_eco final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place
 
@@ -43,7 +43,8 @@ $(eval $(call inputs,global_route,$(BUILD)/cts_repaired.odb flow/global_route.tc
 $(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl flow/route_common.tcl,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_extract,$(BUILD)/route.odb flow/route_extract.tcl,COMMON|ROUTING))
 $(eval $(call inputs,route_repair,$(BUILD)/route.odb $(BUILD)/route.spef flow/route_repair.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,final,$(BUILD)/route_repaired.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
+$(eval $(call inputs,route_eco,$(BUILD)/route_repaired.odb $(BUILD)/route_repaired.spef flow/route_eco.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,final,$(BUILD)/route_eco.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
 
 # STAGES
 run_stage = start=$$(date +%s); \
@@ -99,6 +100,13 @@ $(BUILD)/route.spef: $(BUILD)/route_extract.md5
 $(BUILD)/route_repaired.odb: $(BUILD)/route_repair.md5
 	@$(call run_stage,$(OPENROAD) flow/route_repair.tcl,route_repair)
 	@grep -E '^route_repair:|^(worst slack|tns)|Number of violations' $(LOGS)/route_repair.log | tail -n 8
+
+# The route repair stage writes its extraction beside its database.
+$(BUILD)/route_repaired.spef: $(BUILD)/route_repaired.odb ;
+
+$(BUILD)/route_eco.odb: $(BUILD)/route_eco.md5
+	@$(call run_stage,$(OPENROAD) flow/route_eco.tcl,route_eco)
+	@grep -E '^route_eco:|^(worst slack|tns)|Number of violations' $(LOGS)/route_eco.log | tail -n 16
 
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	@$(call run_stage,$(OPENROAD) flow/final.tcl,final)
@@ -165,6 +173,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/route.odb
 route_extract: $(BUILD)/route.spef
 route_repair: $(BUILD)/route_repaired.odb
+route_eco: $(BUILD)/route_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
