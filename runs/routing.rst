@@ -781,3 +781,96 @@ timed on their global routes in the estimate) was not measured. Next: time
 the clock nets on their extracted wires in the second round, or a hold round
 on the extraction after the detailed route, with an incremental route of the
 few delay cells that it adds.
+
+Last repair on the extraction (route_eco stage)
+-----------------------------------------------
+
+The route repair stage's own last report, on the extraction of its route,
+read what the sign-off run of the commit 6fcdca3 flow read: setup -5.23 ps,
+hold -21.08 ps, the same 9 slew pins. A scratch session on
+``route_repaired.odb`` with ``route_repaired.spef`` (one SPEF read for each
+corner, scan enable free) counted 63 hold endpoints under 0 ps, 199 under
+5 ps and 1,084 under 10 ps, and 1 setup endpoint under 5 ps (4 under 8 ps).
+The slow nets were five: ``net24247`` (a BUFx2 driving 36.0 fF to two
+buffers 100 um away), three nets of an AO21x1 driving about 20 fF to an
+XNOR2x2 57 um away, and ``u_cdc.snapshot_q[133]_reg/QN`` driving 18.1 fF to
+a scan input 78 um away. The worst hold path runs from
+``u_response.old_entry_q[5]`` through ``_42653_`` and ``_42654_`` to
+``place12097`` and the old-image macro's ``addr_in[5]``, whose setup slack
+there is only 73.7 ps at SS, so the endpoint's own pin has no room for the
+delay cell that a 25 ps deficit asks; ``_42653_/A`` has 608.5 ps.
+
+In the same session, replace_cell on ``wire24276`` (BUFx2 to BUFx4) took the
+slew at ``place13961/A`` from 284.3 to 191.4 ps, and the net kept its
+36.03 fF of extracted wire: a resized cell keeps its nets' extracted wires in
+the timer. The new stage ``route_eco`` (``flow/route_eco.tcl``) therefore
+works on ``route_repaired.odb`` and its extraction: the drivers of the slow
+nets are resized to the smallest member of their family that brings every pin
+of the net to 85% of the limit (a register's far loads get a buffer beside
+it instead), setup is repaired by resizing, each hold endpoint under a 4 ps
+margin gets a delay cell, only the changed cells are legalized, their nets
+lose their wires and are routed again (global route of the nets without
+wires, then detailed route), and the result is extracted again.
+
+Three trials were run, each from the same ``route_repaired.odb``; the third
+is the committed stage:
+
+1. Setup by the resizer's ``repair_timing -sequence sizeup`` (sizing only),
+   delay cells chosen from the step table and kept where the setup slack of
+   their pin covered the table's SS delay. The resizer warned EST-0027 ("no
+   estimated parasitics") and read +4.17 ps after 20 resizes. A first run
+   found no setup room for the worst hold endpoint (``addr_in[5]``) on its own
+   pin and was stopped before routing; with the cell then allowed on the
+   nearest input pin of the worst hold path that has the room, 150 delay
+   cells went in (``addr_in[5]`` mended at ``_42653_/A``), 168 cells changed,
+   353 nets were routed again (detailed route 32.4 min, 1,389 violations at
+   the first iteration, 0 at the end). Extraction of the new route: setup
+   -41.01 ps (TNS -147.69 ps), hold +2.21 ps, no slew violator. A HB2xp67 on
+   ``addr_in[1]`` took 126.7 ps at SS against the table's 45 ps, and
+   ``freed_count_q[0]`` read -5.64 ps through a path from
+   ``u_compare.merge_difference_q[53]`` that the resizer had not judged on
+   wires.
+2. Setup by replace_cell steps on the worst path (the change that raises the
+   design's worst slack most, kept one at a time), with the delay cells judged
+   by the timer with the cell in (the worst setup slack through the cell kept
+   at 8 ps, or a smaller cell or the next pin tried). Before the route:
+   ``_50068_`` XOR2x2 to XOR2x1 took setup from -5.23 to +6.28 ps; 151 delay
+   cells (3 ahead of their endpoint) took hold to +4.01 ps. 157 cells changed,
+   320 nets routed again, detailed route 27.5 min (1,336 violations at the
+   first iteration, 0 after the sixth). Extraction of the new route::
+
+       worst slack max -12.58
+       worst slack min 2.37
+       tns max -51.19
+
+   Hold and slew were met; setup missed on six endpoints: five address pins of
+   ``u_response.u_old_low`` (-12.58 ps at ``addr_in[1]``) and
+   ``u_entry_ctrl.freed_count_q[0]`` (-11.16 ps). At ``addr_in[1]`` a
+   HB1xp67 drove the macro pin (5.0 fF) and took 98.6 ps at SS on its route;
+   the same cell put in by a scratch session on the old extraction read
+   71.7 ps with no wire on its new net, and 5.4 ps more with 0.7 fF of wire
+   set on it: the weak delay cells are too load-sensitive to judge before
+   their route at a macro pin. At ``freed_count_q[0]`` the XOR2x1, which the
+   family's area order counted as larger than the XOR2x2, was 60.9 ps on the
+   falling edge of its route.
+
+3. As the second, with two changes: setup candidates are the members of
+   higher drive (by the name's drive strength, not by area) and the SLVT
+   twin, and a delay cell never drives a macro pin, so that at a macro it
+   goes one pin ahead, where it drives a buffer's input. Before the route:
+   nine resizing steps (``_46287_`` OA211x2 to its SLVT twin, -5.23 to
+   -0.53 ps; ``place13542`` BUFx6f to BUFx12f, +1.43 ps; then seven smaller
+   steps to +6.28 ps); 151 delay cells, 61 of them ahead of their endpoint
+   (every macro pin among them); hold +4.01 ps. 165 cells changed, 341 nets
+   routed again, detailed route 28.7 min (1,038 violations at the first
+   iteration, 0 at the end), peak 29.7 GB. Extraction of the new route::
+
+       worst slack max -1.04
+       worst slack min 3.69
+       tns max -1.04
+
+   with no slew, capacitance or fanout violator. Against the route repair
+   stage's database: setup -5.23 to -1.04 ps (one endpoint), hold -21.08 to
+   +3.69 ps, slew 9 pins to 0. The resizing read 7.3 ps more on the
+   extraction before the route than after it, which the 8 ps setup margin
+   did not quite cover.

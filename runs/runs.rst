@@ -274,3 +274,12 @@ Runs
      - 0 router violations after 26 iterations; deck 0 judged markers; LVS 0 shorts, 0 opens
      - 7,764 (cells without macros)
      - ``routing.rst``, ``signoff.rst``
+   * - pass of the commit a0bb050 flow: the route_eco stage on the extraction of the repaired route
+     - GDS and the whole sign-off run
+     - -1.0 (SS, 1 endpoint)
+     - -1
+     - +3.7 (FF)
+     - 0 (global route of the 341 rerouted nets)
+     - 0 router violations after the stage's detailed route; sign-off results in ``signoff.rst``
+     - 7,774 (cells without macros)
+     - ``routing.rst``, ``signoff.rst``

@@ -377,3 +377,74 @@ The failures are the items of the record run above (setup -5.2 ps at SS on 1
 endpoint, hold -21.1 ps at FF on 96, 9 slew pins at SS, 4.010 cycles per
 operation); ``record`` passes, since the figures lie within 2% of
 ``runs/signoff.csv``.
+
+Whole sign-off run of the commit a0bb050 flow
+---------------------------------------------
+
+``signoff run signoff/teasel_cwe.toml -j 6 --record`` on the final database
+of the pass with the ``route_eco`` stage (``runs/routing.rst``, last repair
+on the extraction, third trial), in about 44 minutes beside the ECO's
+detailed route. Its last line::
+
+    SIGNOFF FAIL teasel_cwe (not signed off): 25 passed; failed: electrical; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``electrical`` failed on its pending row alone ("nothing fails under the
+pending row teasel_cwe:electrical:*: remove the row"): every slew,
+capacitance and fanout item passes, so the row is removed. The run was not
+repeated after the removal; with the row gone the same run reads SIGNOFF OPEN
+on slack and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - slack
+     - open
+     - setup -1.0 ps at SS in mode func (1 of 23,469 endpoints,
+       ``u_compare.merge_difference_q[53]`` to
+       ``u_entry_ctrl.freed_count_q[0]``), +99.0 ps at TT, +145.8 ps at FF;
+       hold +17.6 ps at SS, +10.3 ps at TT, +3.7 ps at FF
+       (``u_line_table.successor[0][0]`` to a scan input) in both modes;
+       shift setup +4.49 ns
+   * - electrical
+     - pass (its stale pending row failed)
+     - no pin over the slew limit (worst 248.2 ps at ``_53000_/B``, SS),
+       capacitance and fanout pass
+   * - clocks
+     - pass
+     - port registers of clk within 33.5 ps (SS), 33.0 ps (TT), 31.7 ps (FF)
+       of their mean (limit 47.05 ps); clock-pin slew 54.8 ps at TT, 0 of
+       10,357 pins over 60 ps
+   * - ir
+     - pass
+     - 1.09% on VSS, 1.21% on VDD (7.65 mV at ``u_meta_enables``)
+   * - power
+     - pass
+     - 126.9 mW at SS (estimate)
+   * - routing, drc, lvs
+     - pass
+     - 0 of 55,436 nets open, 0 shorts, 0 router rule violations; deck 0
+       judged markers; LVS 0 shorts, 0 opens
+   * - goals
+     - open
+     - 4.010 cycles per operation against 4.0
+
+Against the commit 6fcdca3 pass: setup at SS from -5.2 ps to -1.0 ps (one
+endpoint either way, the same cone), hold at FF from -21.1 ps on 96 endpoints
+to +3.7 ps, slew from 9 pins to none. The macros have typical-only views, so
+the timing, power and IR figures are estimates.
+
+The project's own checks on the same database: ``make scan-flush`` passes
+(16 chains, 10,353 flip-flops, 330 to 669 to a chain); ``make reset-sim``
+passes (2,698 samples known over 96 clk cycles); ``make figures
+DB=build/flow/final.odb`` fails on the same two clock items as before, listed
+in ``signoff/pending`` under ``figures``::
+
+    PASS SLVT share 5.5% (2841 of 52002 standard cells, taps and fill not counted), limit 28%
+    PASS utilization of the L core 59.0%, limit 70% (7774 um2 of cells and 13853 um2 of macros over a core of 36661 um2, 56.1% of the die, taps and fill not counted)
+    PASS cell count 52002 against the planned 46000, +13.0%, limit +-25% (taps and fill not counted)
+    FAIL clk registers: insertion min 337.9 max 456.3 mean 369.5 ps over 10025 clock pins, skew 118.4 ps, limit 60 ps (slow corner, extracted; ...)
+    FAIL clk macros: insertion min 303.5 max 371.5 mean 329.9 ps over 15 clock pins, offset from the register mean -39.6 ps (mean) and +2.1 ps (latest, u_compare.g_array[1].u_low.u_macro/clk), must be below 0
+    PASS hclk registers: insertion min 133.0 max 146.7 mean 141.0 ps over 332 clock pins, skew 13.7 ps, limit 60 ps (slow corner, extracted; ...)
