@@ -320,3 +320,71 @@ started before the stale clocks row was removed)::
 ``record`` passes (29 of 29 figures within 2% of ``runs/signoff.csv``).
 Slack, electrical and goals are the open items above, which a release run
 does not admit. The release run was not repeated after the row was removed.
+
+ECO on the base of the commit a0bb050 flow
+------------------------------------------
+
+``make eco`` ran on the final database of the commit a0bb050 flow (the base
+with the ``route_eco`` stage). ``eco_place`` (192 s) moved the 670
+write-channel pins, added 250 repeaters on wires over 120 um, resized none,
+and routed the touched nets globally (70,697 um, no overflow, 4.46% of the
+resource). ``eco_route`` converged in 49.8 minutes of detailed route::
+
+    [INFO DRT-0199]   Number of violations = 4621.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 157.
+    [INFO DRT-0199]   Number of violations = 63.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its own report, extracted: setup -1.06 ps, hold +2.44 ps, no slew,
+capacitance or fanout violator; worst port-group setup slack at SS after the
+route: ``req_*`` out +40.6 ps, ``rsp_*`` in +41.9 / out +36.7 ps,
+``m_axi_aw*`` in +158.7 / out +34.3 ps, ``m_axi_w*`` in +128.0 / out
++50.7 ps, ``m_axi_b*`` in +182.7 / out +17.8 ps. ``make eco-views`` (151 s
+slow, 126 s fast) passes its LEF comparison; ``make check-floorplan-eco``
+passes and ``make check-floorplan-eco-bad`` refuses the wrong plan.
+
+Before this run the pending row ``teasel_cwe_eco:electrical`` was removed,
+since the base it rests on has no slew violator and the stage's own report
+showed none. ``signoff run signoff/teasel_cwe_eco.toml --out
+build/eco/signoff -j 12 --record`` (about 37 minutes, alone on the machine)::
+
+    SIGNOFF OPEN teasel_cwe_eco (not signed off): 27 passed; open: slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (commit a0bb050 flow)
+     - ECO
+   * - setup at SS (func, func_revised)
+     - -1.0 ps, 1 endpoint
+     - -1.1 ps, 1 endpoint (same cone)
+   * - setup at TT, FF
+     - +99.0 ps, +145.8 ps
+     - +98.8 ps, +145.8 ps
+   * - hold at FF, SS, TT
+     - +3.7 ps, +17.6 ps, +10.3 ps
+     - +2.4 ps, +17.6 ps, +9.0 ps
+   * - output setup in ``func_revised`` at SS
+     - (not a mode of the base)
+     - +18.2 ps (``m_axi_bready``)
+   * - slew at SS
+     - no pin over (worst 248.2 ps)
+     - no pin over (worst 248.2 ps)
+   * - frozen; cells changed
+     - (not checked on the base)
+     - 0 changes outside the listed exceptions; 250 (250 added, 0 resized,
+       0 moved; limit 1,500)
+   * - clocks
+     - port registers within 33.5 ps, clock-pin slew 54.8 ps
+     - 31.6 ps, 54.8 ps
+   * - IR drop, power
+     - 1.21%, 126.9 mW
+     - 1.21%, 127.2 mW (estimates)
+   * - routing, DRC, LVS
+     - pass
+     - pass
+
+No release run was made on this revision's database.

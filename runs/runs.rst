@@ -283,3 +283,12 @@ Runs
      - 0 router violations after the stage's detailed route; sign-off results in ``signoff.rst``
      - 7,774 (cells without macros)
      - ``routing.rst``, ``signoff.rst``
+   * - ECO for the revised pin plan on the commit a0bb050 base
+     - GDS, views and the ECO's whole sign-off run (SIGNOFF OPEN)
+     - -1.1 (SS, 1 endpoint, the base's cone)
+     - -1
+     - +2.4 (FF)
+     - 0
+     - 0 router violations; deck 0 judged markers; LVS 0 shorts, 0 opens
+     - 250 cells added, 0 resized, 0 moved
+     - ``eco.rst``

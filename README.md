@@ -10,9 +10,9 @@ The picture (`make picture`, drawn from the final database of the commit a0bb050
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit a0bb050 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, then the `route_eco` stage, which mends the last misses on the extraction of the finished route) ends SIGNOFF FAIL on one stale pending row alone (electrical, under which nothing fails any more; the row is now removed and the run was not repeated): 25 checks pass, among them routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 33.5 ps, clock-pin slew 54.8 ps), hold at every corner (+3.7 ps at FF), and two items stay open in `signoff/pending` with their figure and cause: slack (setup -1.0 ps at SS on 1 endpoint) and the rate goal (4.010 cycles per operation). The setup endpoint ends the logic-depth cone into the freed-entry count; the proposed RTL fix, registering the merge stage's zero test ahead of its register, is a change after freeze and is not made. The project's own figures script fails on the clk register spread (118.4 ps against 60 ps) and on the latest macro clock pin (2.1 ps after the register mean), which come from the clock tree; the scan flush and the reset simulation pass (`runs/signoff.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 939 nets rerouted, 0 router violations) and its sign-off run ended SIGNOFF FAIL on one stale pending row alone (clocks, under which nothing failed any more; the row is now removed; the run was not repeated), with slack, electrical and goals open: `frozen` passes, the moved ports meet their revised budgets, and it carries only the base's misses (`runs/eco.rst`).
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit a0bb050 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, then the `route_eco` stage, which mends the last misses on the extraction of the finished route) ends SIGNOFF FAIL on one stale pending row alone (electrical, under which nothing fails any more; the row is now removed and the run was not repeated): 25 checks pass, among them routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 33.5 ps, clock-pin slew 54.8 ps), hold at every corner (+3.7 ps at FF), and two items stay open in `signoff/pending` with their figure and cause: slack (setup -1.0 ps at SS on 1 endpoint) and the rate goal (4.010 cycles per operation). The setup endpoint ends the logic-depth cone into the freed-entry count; the proposed RTL fix, registering the merge stage's zero test ahead of its register, is a change after freeze and is not made. The project's own figures script fails on the clk register spread (118.4 ps against 60 ps) and on the latest macro clock pin (2.1 ps after the register mean), which come from the clock tree; the scan flush and the reset simulation pass (`runs/signoff.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 0 router violations) and its sign-off run ends SIGNOFF OPEN with 27 checks passed: `frozen` passes, the moved ports meet their revised budgets, hold passes in every mode, and it carries only the base's setup miss (-1.1 ps on the same endpoint) and the rate goal (`runs/eco.rst`).
 
-**Release 1.0** is the commit whose message begins with "Release 1.0", the one that adds this paragraph. It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run.
+**Release 1.0** is the commit whose message begins with "Release 1.0" (before the `route_eco` stage). It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run. The commits after it add the `route_eco` stage and the figures above; they are not a release, and no release run was made on them.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -34,17 +34,17 @@ The design is **not signed off**. The RTL, testbench, models and the whole flow 
 | slew | 250 ps (SDC) | no pin over at any corner, worst 248.2 ps at SS; capacitance and fanout pass (pass) | `signoff run`, commit a0bb050 flow |
 | scan shift, reset simulation, clock figures | every chain, no unknown control output, clk register spread 60 ps, macros ahead of the register mean | 16 chains of 330 to 669 flip-flops shift (pass); 2,698 samples known (pass); clk registers spread 118.4 ps, latest macro 2.1 ps after the register mean (open) | `make scan-flush`, `make reset-sim`, `make figures DB=build/flow/final.odb`, commit a0bb050 flow |
 
-Revised pin plan (ECO, `signoff/teasel_cwe_eco.toml`, on the commit 6fcdca3 base):
+Revised pin plan (ECO, `signoff/teasel_cwe_eco.toml`, on the commit a0bb050 base):
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frozen base | logic, clock tree, outline and unmoved pins kept | 0 changes; 670 moved pins as listed | `signoff run`, ECO on the commit 6fcdca3 base |
-| cells changed | at most 1,500 | 250 (250 repeaters added, 0 resized, 0 moved); 939 nets rerouted | as above |
-| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | met; output setup +20.7 ps at SS, input and output hold pass | as above |
-| core clock | 941 ps at SS, hold also at FF | setup -7.7 ps at SS (1 endpoint, the base's cone), hold -21.0 ps at FF (47 endpoints) (open) | as above |
-| slew, IR drop, power | 250 ps; 2% per rail; reported | 9 pins at SS, worst 284 ps (open); 1.21%; 127.2 mW (estimates) | as above |
-| routing, DRC, LVS, clocks | clean; port registers within 47 ps; clock-pin slew 60 ps | pass; 32.1 ps; 54.8 ps | as above |
-| views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | commit 6fcdca3 flow |
+| frozen base | logic, clock tree, outline and unmoved pins kept | 0 changes; 670 moved pins as listed | `signoff run`, ECO on the commit a0bb050 base |
+| cells changed | at most 1,500 | 250 (250 repeaters added, 0 resized, 0 moved) | as above |
+| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | met; output setup +18.2 ps at SS, input and output hold pass | as above |
+| core clock | 941 ps at SS, hold also at FF | setup -1.1 ps at SS (1 endpoint, the base's cone) (open); hold +2.4 ps at FF (pass) | as above |
+| slew, IR drop, power | 250 ps; 2% per rail; reported | no pin over (pass); 1.21%; 127.2 mW (estimates) | as above |
+| routing, DRC, LVS, clocks | clean; port registers within 47 ps; clock-pin slew 60 ps | pass; 31.6 ps; 54.8 ps | as above |
+| views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | commit a0bb050 flow |
 
 The macros have typical-only timing views, so every slack figure is an estimate.
 
