@@ -14,7 +14,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_eco final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_eco route_registers final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place
 
@@ -44,7 +44,8 @@ $(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tc
 $(eval $(call inputs,route_extract,$(BUILD)/route.odb flow/route_extract.tcl,COMMON|ROUTING))
 $(eval $(call inputs,route_repair,$(BUILD)/route.odb $(BUILD)/route.spef flow/route_repair.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_eco,$(BUILD)/route_repaired.odb $(BUILD)/route_repaired.spef flow/route_eco.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,final,$(BUILD)/route_eco.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
+$(eval $(call inputs,route_registers,$(BUILD)/route_eco.odb $(BUILD)/route_eco.spef flow/route_registers.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,final,$(BUILD)/route_registers.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
 
 # STAGES
 run_stage = start=$$(date +%s); \
@@ -107,6 +108,13 @@ $(BUILD)/route_repaired.spef: $(BUILD)/route_repaired.odb ;
 $(BUILD)/route_eco.odb: $(BUILD)/route_eco.md5
 	@$(call run_stage,$(OPENROAD) flow/route_eco.tcl,route_eco)
 	@grep -E '^route_eco:|^(worst slack|tns)|Number of violations' $(LOGS)/route_eco.log | tail -n 16
+
+# The route ECO stage writes its extraction beside its database.
+$(BUILD)/route_eco.spef: $(BUILD)/route_eco.odb ;
+
+$(BUILD)/route_registers.odb: $(BUILD)/route_registers.md5
+	@$(call run_stage,$(OPENROAD) flow/route_registers.tcl,route_registers)
+	@grep -E '^route_registers:' $(LOGS)/route_registers.log | tail -n 12
 
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	@$(call run_stage,$(OPENROAD) flow/final.tcl,final)
@@ -174,6 +182,7 @@ detail_route: $(BUILD)/route.odb
 route_extract: $(BUILD)/route.spef
 route_repair: $(BUILD)/route_repaired.odb
 route_eco: $(BUILD)/route_eco.odb
+route_registers: $(BUILD)/route_registers.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -874,3 +874,71 @@ is the committed stage:
    +3.69 ps, slew 9 pins to 0. The resizing read 7.3 ps more on the
    extraction before the route than after it, which the 8 ps setup margin
    did not quite cover.
+
+A fourth trial of the route_eco stage, not committed, tried to close the
+last 1.04 ps there. Its changes against the committed stage: setup steps that
+prefer a cell's SLVT twin on the same footprint (the same size, pins and
+routing-layer obstructions), which keeps its nets' wires and is not routed
+again; registers on the worst path allowed their twin; the worst slack read
+from the path search; and further rounds, each in a session of its own on the
+extraction of the round before, while that extraction misses. Findings:
+
+- With registers allowed, the timer's own worst-slack figure
+  (``sta::worst_slack -max``) read -807.10 ps (12 threads) and -1037.03 ps
+  (3 threads) after a register's trial twin, where the path search and
+  ``report_checks`` read -5.23 ps and +0.20 ps, and it stayed there, so the
+  steps went downhill on a false start figure. With the path search as the
+  judge, the next run stopped on an assertion in the timer's path search
+  (``sta::Path::prevArc``) after registers had changed master by
+  ``replace_cell`` and back. Registers were then left out of the steps
+  (a third run stopped on a script error of this trial: a path end read after
+  the next path search had freed it).
+- Round 1 without register steps: six twins (``_46287_``, ``_46617_``,
+  ``rebuffer24199``, ``place12922``, ``_37931_``, ``rebuffer24168``) and three
+  resizings (``place13542`` and ``place12940`` to BUFx12f, ``_50069_`` to
+  AND2x4) took setup from -5.23 to +6.28 ps before the route; 151 delay cells
+  took hold to +4.01 ps; 159 cells moved, 6 twins stayed, 324 nets routed
+  again (903 violations at the first iteration, 0 after the sixth), 1,965 s.
+  Its extraction read setup -5.92 ps at ``freed_count_q[0]`` (hold +3.69 ps):
+  on the path from ``u_compare.merge_difference_q[53]`` the net of the
+  resized ``place12940`` to ``wire23905`` took 5.6 ps more on its new route
+  than on the old extraction. Round 2 on that extraction found no change on
+  the worst path that raised it (every cell there SLVT and at its family's top
+  drive, or not raising the worst slack) and was stopped.
+
+So a resized cell's figure is known only after its route, and the cells on
+this path are at the end of their families. The committed stage stays as it
+was (its result, -1.04 ps, is reproduced by the same stage at the same thread
+count), and a new stage follows it.
+
+Registers' SLVT twins on the extraction (route_registers stage)
+----------------------------------------------------------------
+
+In ASAP7 the flip-flop's SLVT master (``SDFHx1_ASAP7_75t_SL``) differs from
+its LVT master in its threshold layers alone: the LEF macros have the same
+size, pins and obstructions (a line-by-line comparison of the two macros in
+the platform LEF showed only the ``LVTN``/``LVTP`` to ``SLVTN``/``SLVTP``
+lines differing). A register that takes its twin therefore keeps its place and
+every wire, its clock wire too, and the extraction of the route times the
+result exactly. In a scratch session on the commit a0bb050 flow's
+``route_eco.odb`` and its extraction, the twin of the capturing register
+``u_entry_ctrl.freed_count_q[0]`` moved that endpoint from -1.04 to +2.23 ps
+(library setup time 22.33 to 16.96 ps) and the twin of the launching register
+``u_compare.merge_difference_q[53]`` by +2.0 ps; hold did not move.
+
+The new stage ``route_registers`` (``flow/route_registers.tcl``, between
+``route_eco`` and ``final``) reads ``route_eco.odb`` and ``route_eco.spef``,
+takes the endpoints under 8 ps of setup slack from the path search, and gives
+their capturing register and the launching register of their worst path the
+SLVT twin where the hold slack at each of its data pins is at least 10 ps at
+every corner. Every register is chosen before the first change (the timer's
+path search is not used after a register has changed master in the session);
+the database is written, the SPEF is read again, which times every net anew,
+and the result is reported. No cell moves and no net is routed.
+
+Tried on the fourth trial's round-1 database (setup -5.92 ps), the stage gave
+4 of 6 candidate registers their twin (``freed_count_q[0]``,
+``merge_difference_q[53]``, ``u_cdc.applied_attributes[15]`` and ``[13]``;
+``_62715_`` kept at 9.64 ps hold and ``applied_attributes[21]`` at 6.59 ps)
+and read setup +1.21 ps (the old-image macro's ``addr_in[5]``) and hold
++3.69 ps, unchanged.

@@ -61,7 +61,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `stitch`, `place` | synthesis to detailed placement, each stage saving `build/flow/STAGE.odb`; a stage reruns when the content of its inputs changes |
-| `make cts`, `cts_repair`, `global_route`, `detail_route`, `route_repair`, `route_eco`, `final`, `gds` | clock tree, its repair, routing with fill, repair on the routed database, the last repair on its extraction, the final database, DEF and netlist, and the GDS |
+| `make cts`, `cts_repair`, `global_route`, `detail_route`, `route_repair`, `route_eco`, `route_registers`, `final`, `gds` | clock tree, its repair, routing with fill, repair on the routed database, the last repair on its extraction, the SLVT twins of the registers at the last setup misses, the final database, DEF and netlist, and the GDS |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at the slow and fast corners (one session a corner), netlist and SDC by mode, in `build/flow/views` |
 | `make signoff` | everything above, then the sign-off command and the project's own checks, then the ECO's sign-off (`eco-signoff`) |
 | `make eco`, `eco-views`, `eco-signoff` | the revised pin plan as an ECO on the routed base database (`eco/`, into `build/eco`), its views, and its sign-off run (`signoff/teasel_cwe_eco.toml`) with the floorplan check of the revised pin sides |
@@ -71,7 +71,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | `make model` | the two Murphi models (needs the `rumur` package) |
 | `make picture` | draws `runs/routed.png` from the routed database, or `runs/placed.png` before routing, with KLayout |
 
-Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), then `route_extract` extracts the routed wires in a session of its own, and `route_repair` repairs slew and setup on those parasitics, puts a delay cell on the pin of each endpoint that misses hold (where its setup slack covers the cell), and routes the whole design again from a new resistance-aware global route, keeping only the clock nets' wires; on that route's estimate it repairs slew, setup and hold a second time, since the old route's SPEF has no parasitics for the nets that the first round made, and then routes in detail (keeping every wire and rerouting only the touched nets left 5,512 router violations; rerouting the clock too moved some leaves' arrivals by up to 66 ps against the timing that repair had used, `runs/routing.rst`). Then `route_eco` mends what the extraction of that route still misses, on the extraction itself, which reads as the sign-off command does: drivers of slow nets resized (a register's far loads get a buffer beside it), setup repaired by resizing alone, and a delay cell on the pin of each endpoint under a 4 ps hold margin; only the changed cells move and only their nets are routed again.
+Detailed routing runs up to the router's stock 64 iterations at 12 threads (DETAILED ROUTE section of `flow/settings.tcl`), then `route_extract` extracts the routed wires in a session of its own, and `route_repair` repairs slew and setup on those parasitics, puts a delay cell on the pin of each endpoint that misses hold (where its setup slack covers the cell), and routes the whole design again from a new resistance-aware global route, keeping only the clock nets' wires; on that route's estimate it repairs slew, setup and hold a second time, since the old route's SPEF has no parasitics for the nets that the first round made, and then routes in detail (keeping every wire and rerouting only the touched nets left 5,512 router violations; rerouting the clock too moved some leaves' arrivals by up to 66 ps against the timing that repair had used, `runs/routing.rst`). Then `route_eco` mends what the extraction of that route still misses, on the extraction itself, which reads as the sign-off command does: drivers of slow nets resized (a register's far loads get a buffer beside it), setup repaired by resizing alone, and a delay cell on the pin of each endpoint under a 4 ps hold margin; only the changed cells move and only their nets are routed again. Last, `route_registers` gives the registers at the ends of the endpoints under 8 ps of setup slack on that extraction their SLVT twin, where the hold slack at their pins is at least 10 ps: the twin has the LVT flip-flop's size, pins and routing-layer obstructions, so nothing moves, no wire changes and the same extraction times the result exactly.
 
 `build/` may be a link to a cache folder, and is never committed.
 
