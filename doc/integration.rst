@@ -185,7 +185,7 @@ Later runs will replace them.
    * - ``clk`` registers (10,025 pins)
      - 337.9 to 456.3 ps, mean 369.5 ps, spread 118.4 ps
      - ``make figures DB=build/flow/final.odb`` on the pass of the commit
-       a0bb050 flow, extracted (run record Sign-off, the run of that flow)
+       264f369 flow, extracted (run record Sign-off, the runs of that flow)
    * - ``clk`` macros (15 pins)
      - 303.5 to 371.5 ps, mean 329.9 ps (39.6 ps ahead of the registers'
        mean, the latest pin 2.1 ps after it)
@@ -272,7 +272,7 @@ Scan
 The block has 16 mux-D scan chains, stitched by location after global placement.
 Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain. On the
-pass of the commit a0bb050 flow the chains hold 10,353 flip-flops, 330 to 669
+pass of the commit 264f369 flow the chains hold 10,353 flip-flops, 330 to 669
 to a chain (``make scan-flush`` on its ``final.v``). The stitch stage writes the order
 of each chain to ``build/flow/scan_chains.txt``.
 
@@ -305,7 +305,7 @@ VDD and VSS. That is the block's share, measured from its M9 pins. The drop in
 the top's grid down to those pins adds to it, so the chip's budget must hold the
 top's drop in addition to the block's 12.6 mV.
 
-On the pass of the commit a0bb050 flow the drop was 1.09% on VSS and 1.21% on
+On the pass of the commit 264f369 flow the drop was 1.09% on VSS and 1.21% on
 VDD (7.65 mV, at ``u_meta_enables``), against the 2%. The power was 126.9 mW
 at SS, about 201 mA at 0.63 V, with the workload run's activity and the macro
 powers of the specification (``signoff run signoff/teasel_cwe.toml``, an
@@ -372,12 +372,15 @@ These are not measured yet:
   window
 * a capture mode: no capture SDC and no test patterns exist
 
-These are measured and still miss the specification, on both revisions (the
-run records Sign-off and ECO for the revised pin plan, commit a0bb050 flow):
-setup at SS by 1.0 ps on one endpoint of the base (1.1 ps after the ECO), and
+This is measured and still misses the specification, on both revisions (the
+run records Sign-off and ECO for the revised pin plan, commit 264f369 flow):
 the rate at the round-trip bound (4.010 cycles per operation against 4.0).
-Hold, slew, capacitance and fanout pass at every corner on both revisions
-(hold +3.7 ps at FF on the base, +2.4 ps after the ECO). The Liberty views carry these paths as they are.
+Setup, hold, slew, capacitance and fanout pass at every corner on both
+revisions, with small margins that rest on the macros' typical-only views
+(estimates): setup +0.99 ps at SS on the base (+1.1 ps after the ECO), on the
+path from ``_62715_`` to the old-image macro's ``addr_in[5]``; hold +3.7 ps
+at FF on the base, +2.4 ps after the ECO. The Liberty views carry these paths
+as they are.
 
 The revision's sign-off configuration is ``signoff/teasel_cwe_eco.toml``; its
 mode ``func_revised`` holds the 470 ps and 489 ps budgets, which the moved

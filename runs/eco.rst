@@ -388,3 +388,63 @@ build/eco/signoff -j 12 --record`` (about 37 minutes, alone on the machine)::
      - pass
 
 No release run was made on this revision's database.
+
+ECO on the base of the commit 264f369 flow
+------------------------------------------
+
+``make eco`` ran again on the final database of the commit 264f369 flow (the
+base with the ``route_registers`` stage). ``eco_place`` (120 s) moved the
+same 670 write-channel pins, added the same 250 repeaters and resized none;
+``eco_route`` (2,634 s beside the base's sign-off run) converged as before
+(4,621 violations at the first iteration, 0 after the sixth; detailed route
+38.7 minutes). Its own report, extracted: setup +1.11 ps, hold +2.44 ps;
+worst port-group setup slack after the route as in the commit a0bb050 round
+(``m_axi_b*`` out +17.8 ps the lowest). ``make eco-views`` (148 s slow,
+118 s fast) passes its LEF comparison and ``make check-floorplan-eco``
+passes.
+
+The pending row ``teasel_cwe_eco:slack`` was removed before the run, since
+the ECO's own extraction read setup +1.11 ps and hold +2.44 ps.
+``signoff run signoff/teasel_cwe_eco.toml --out build/eco/signoff -j 8
+--record`` (about 38 minutes, beside the base's second run)::
+
+    SIGNOFF OPEN teasel_cwe_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (commit 264f369 flow)
+     - ECO
+   * - setup at SS (func, func_revised)
+     - +0.99 ps (``_62715_`` to ``u_response.u_old_low`` ``addr_in[5]``)
+     - +1.11 ps (same path)
+   * - setup at TT, FF
+     - +99.2 ps, +146.0 ps
+     - +99.0 ps, +146.0 ps
+   * - hold at FF, SS, TT
+     - +3.7 ps, +17.6 ps, +10.3 ps
+     - +2.4 ps, +17.6 ps, +9.0 ps
+   * - output setup in ``func_revised`` at SS
+     - (not a mode of the base)
+     - +18.2 ps (``m_axi_bready``)
+   * - slew at SS
+     - no pin over (worst 248.2 ps)
+     - no pin over (worst 248.2 ps)
+   * - frozen; cells changed
+     - (not checked on the base)
+     - ports, logic, clock tree, pins and outline: 0 changes outside the
+       listed 670 pins; 250 (250 added, 0 resized, 0 moved; limit 1,500);
+       939 nets rerouted
+   * - clocks
+     - port registers within 33.5 ps, clock-pin slew 54.8 ps
+     - 31.6 ps, 54.8 ps
+   * - IR drop, power
+     - 1.21%, 126.9 mW
+     - 1.21%, 127.2 mW (estimates)
+   * - routing, DRC, LVS
+     - pass
+     - pass (0 of 55,686 nets open)
+
+Only the rate goal stays open on the revision, as on the base. No release
+run was made on this revision's database.

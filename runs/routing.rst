@@ -942,3 +942,22 @@ Tried on the fourth trial's round-1 database (setup -5.92 ps), the stage gave
 ``_62715_`` kept at 9.64 ps hold and ``applied_attributes[21]`` at 6.59 ps)
 and read setup +1.21 ps (the old-image macro's ``addr_in[5]``) and hold
 +3.69 ps, unchanged.
+
+In the committed flow (commit 264f369) the route_eco stage ran again and
+read what it read before (setup -1.04 ps, hold +3.69 ps on its extraction,
+1,038 violations at the first iteration of its detailed route, 0 at the end;
+1,759 s). ``route_registers`` (180 s) then gave the same 4 registers their
+twin and kept ``_62715_`` (hold 9.64 ps) and
+``u_cdc.applied_attributes[21]`` (6.58 ps)::
+
+    route_registers: extraction of the route_eco stage: setup -1.04 ps, hold 3.69 ps
+    route_registers: 4 of 6 registers at endpoints under 8 ps took their twin
+    route_registers: the changed database on the route_eco stage's extraction: setup 0.99 ps, hold 3.69 ps
+
+The final stage's own extraction read the same (``worst slack max 0.99``,
+``worst slack min 3.69``, TNS 0), and so did the sign-off run
+(``runs/signoff.rst``). The worst setup endpoint is now the old-image
+macro's ``addr_in[5]`` (+0.99 ps, from ``_62715_``), the endpoint whose hold
+the route_eco stage mended with a delay cell one pin ahead
+(``place12097/A``); whether that cell lies on this setup path was not
+read.

@@ -292,3 +292,30 @@ Runs
      - 0 router violations; deck 0 judged markers; LVS 0 shorts, 0 opens
      - 250 cells added, 0 resized, 0 moved
      - ``eco.rst``
+   * - route_eco trial with twin-first steps and rounds (not committed)
+     - route_eco round 1 and part of round 2
+     - -5.9 (SS, 1 endpoint)
+     - -6
+     - +3.7 (FF)
+     - 0 (global route of the 324 rerouted nets)
+     - 0 router violations after the round's detailed route
+     - (not measured)
+     - ``routing.rst``
+   * - pass of the commit 264f369 flow: route_registers (SLVT twins of 4 registers) after route_eco
+     - GDS and two whole sign-off runs (SIGNOFF FAIL on a stale row, then SIGNOFF OPEN)
+     - +0.99 (SS)
+     - 0
+     - +3.7 (FF)
+     - 0 (route_eco's 341 rerouted nets)
+     - 0 router violations; deck 0 judged markers; LVS pass
+     - 7,774 (cells without macros)
+     - ``routing.rst``, ``signoff.rst``
+   * - ECO for the revised pin plan on the commit 264f369 base
+     - GDS, views and the ECO's whole sign-off run (SIGNOFF OPEN)
+     - +1.1 (SS)
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 router violations; deck 0 judged markers; LVS pass
+     - 250 cells added, 0 resized, 0 moved
+     - ``eco.rst``

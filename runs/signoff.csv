@@ -20,8 +20,8 @@ teasel_cwe,exceptions,16
 teasel_cwe,hold_slack_ns,0.003692
 teasel_cwe,max_delays_ns,10.941
 teasel_cwe,period_ns,0.941
-teasel_cwe,power_mw,126.932
-teasel_cwe,setup_slack_ns,-0.001043
+teasel_cwe,power_mw,126.934
+teasel_cwe,setup_slack_ns,0.000986
 teasel_cwe,synth_cells,40516
 teasel_cwe,timed_endpoints,49498
 teasel_cwe,wire_length_um,847552
@@ -47,8 +47,8 @@ teasel_cwe_eco,exceptions,16
 teasel_cwe_eco,hold_slack_ns,0.002441
 teasel_cwe_eco,max_delays_ns,10.941
 teasel_cwe_eco,period_ns,0.941
-teasel_cwe_eco,power_mw,127.183
-teasel_cwe_eco,setup_slack_ns,-0.001062
+teasel_cwe_eco,power_mw,127.184
+teasel_cwe_eco,setup_slack_ns,0.001108
 teasel_cwe_eco,synth_cells,40516
 teasel_cwe_eco,timed_endpoints,74251
 teasel_cwe_eco,wire_length_um,914087

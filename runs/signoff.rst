@@ -448,3 +448,83 @@ in ``signoff/pending`` under ``figures``::
     FAIL clk registers: insertion min 337.9 max 456.3 mean 369.5 ps over 10025 clock pins, skew 118.4 ps, limit 60 ps (slow corner, extracted; ...)
     FAIL clk macros: insertion min 303.5 max 371.5 mean 329.9 ps over 15 clock pins, offset from the register mean -39.6 ps (mean) and +2.1 ps (latest, u_compare.g_array[1].u_low.u_macro/clk), must be below 0
     PASS hclk registers: insertion min 133.0 max 146.7 mean 141.0 ps over 332 clock pins, skew 13.7 ps, limit 60 ps (slow corner, extracted; ...)
+
+Whole sign-off runs of the commit 264f369 flow
+----------------------------------------------
+
+The flow of commit 264f369 adds the ``route_registers`` stage after
+``route_eco`` (``runs/routing.rst``, registers' SLVT twins on the
+extraction). ``make views`` rebuilt ``route_registers``, ``final``, the GDS
+and the views; the first run, ``signoff run signoff/teasel_cwe.toml -j 3
+--record`` (about 57 minutes, beside the ECO), ended::
+
+    SIGNOFF FAIL teasel_cwe (not signed off): 26 passed; failed: slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``slack`` passed every timing item and failed on its pending row alone
+("nothing fails under the pending row teasel_cwe:slack:*: remove the row").
+The row was removed (and the revision's ``teasel_cwe_eco:slack`` row, whose
+ECO report read setup +1.11 ps) and the run repeated with ``-j 6 --record``
+(about 40 minutes, beside the revision's run)::
+
+    SIGNOFF OPEN teasel_cwe (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - slack
+     - pass
+     - setup +0.99 ps at SS in mode func (``_62715_`` to the old-image
+       macro's ``addr_in[5]``), +99.2 ps at TT, +146.0 ps at FF; hold
+       +17.6 ps at SS, +10.3 ps at TT, +3.7 ps at FF
+       (``u_line_table.successor[0][0]`` to ``successor[37][5]``'s scan
+       input) in both modes; output setup +25.2 ps at SS; shift setup
+       +4.49 ns
+   * - electrical
+     - pass
+     - no pin over the slew limit (worst 248.2 ps at ``_53000_/B``, SS),
+       capacitance and fanout pass
+   * - clocks
+     - pass
+     - port registers of clk within 33.5 ps (SS), 33.0 ps (TT), 31.7 ps (FF)
+       of their mean (limit 47.05 ps); clock-pin slew 54.8 ps at TT, 0 of
+       10,357 pins over 60 ps
+   * - ir
+     - pass
+     - 1.09% on VSS, 1.21% on VDD (7.65 mV at ``u_meta_enables``)
+   * - power
+     - pass
+     - 126.9 mW at SS (estimate)
+   * - routing, drc, lvs
+     - pass
+     - 0 of 55,436 nets open, 0 shorts, 0 router rule violations; deck 0
+       judged markers; LVS pass
+   * - goals
+     - open
+     - 4.010 cycles per operation against 4.0
+
+Against the commit a0bb050 pass: setup at SS from -1.0 ps on one endpoint to
++0.99 ps, at TT from +99.0 to +99.2 ps and at FF from +145.8 to +146.0 ps;
+hold, slew, clocks, IR drop and power read the same to the printed digit (the
+four registers' twins move no wire). The macros have typical-only views, so the
+timing, power and IR figures are estimates, and the +0.99 ps setup margin is
+one of them.
+
+The project's own checks on the same database: ``make reset-sim`` passes
+(2,698 samples known over 96 clk cycles); ``make scan-flush`` passes (16
+chains, 10,353 flip-flops, 330 to 669 to a chain, ``build/flow/final.v``);
+``make figures DB=build/flow/final.odb`` fails on the same two clock items
+as before (``signoff/pending``, ``figures``)::
+
+    PASS SLVT share 5.5% (2845 of 52002 standard cells, taps and fill not counted), limit 28%
+    PASS utilization of the L core 59.0%, limit 70% (7774 um2 of cells and 13853 um2 of macros over a core of 36661 um2, 56.1% of the die, taps and fill not counted)
+    PASS cell count 52002 against the planned 46000, +13.0%, limit +-25% (taps and fill not counted)
+    FAIL clk registers: insertion min 337.9 max 456.3 mean 369.5 ps over 10025 clock pins, skew 118.4 ps, limit 60 ps (slow corner, extracted; ...)
+    FAIL clk macros: insertion min 303.5 max 371.5 mean 329.9 ps over 15 clock pins, offset from the register mean -39.6 ps (mean) and +2.1 ps (latest, u_compare.g_array[1].u_low.u_macro/clk), must be below 0
+    PASS hclk registers: insertion min 133.0 max 146.7 mean 141.0 ps over 332 clock pins, skew 13.7 ps, limit 60 ps (slow corner, extracted; ...)
+
+These runs were made stage by stage on the build folder, not by one
+``make signoff`` from a clean checkout, and no ``--release`` run was made on
+this flow.

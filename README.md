@@ -6,45 +6,45 @@ The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) in an L-shaped out
 
 ![Routed design](runs/routed.png)
 
-The picture (`make picture`, drawn from the final database of the commit a0bb050 flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7: the old-image, payload and mask pairs stacked in the west region with their pins facing east, the corridor under them, the compare pair in the south-east corner, and the notch cut out at the north-east.
+The picture (`make picture`, drawn from the final database of the commit 264f369 flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7: the old-image, payload and mask pairs stacked in the west region with their pins facing east, the corridor under them, the compare pair in the south-east corner, and the notch cut out at the north-east.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit a0bb050 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, then the `route_eco` stage, which mends the last misses on the extraction of the finished route) ends SIGNOFF FAIL on one stale pending row alone (electrical, under which nothing fails any more; the row is now removed and the run was not repeated): 25 checks pass, among them routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 33.5 ps, clock-pin slew 54.8 ps), hold at every corner (+3.7 ps at FF), and two items stay open in `signoff/pending` with their figure and cause: slack (setup -1.0 ps at SS on 1 endpoint) and the rate goal (4.010 cycles per operation). The setup endpoint ends the logic-depth cone into the freed-entry count; the proposed RTL fix, registering the merge stage's zero test ahead of its register, is a change after freeze and is not made. The project's own figures script fails on the clk register spread (118.4 ps against 60 ps) and on the latest macro clock pin (2.1 ps after the register mean), which come from the clock tree; the scan flush and the reset simulation pass (`runs/signoff.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 0 router violations) and its sign-off run ends SIGNOFF OPEN with 27 checks passed: `frozen` passes, the moved ports meet their revised budgets, hold passes in every mode, and it carries only the base's setup miss (-1.1 ps on the same endpoint) and the rate goal (`runs/eco.rst`).
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit 264f369 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, the `route_eco` stage, which mends the last misses on the extraction of the finished route, and the `route_registers` stage, which gives the registers at the last setup misses their SLVT twin on the same footprint) ends **SIGNOFF OPEN** with 27 checks passed and one item open in `signoff/pending`: the rate goal (4.010 cycles per operation against 4.0, with its cause after three RTL attempts). Among the passes: slack (setup +0.99 ps at SS, hold +3.7 ps at FF, every mode and corner), routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 33.5 ps, clock-pin slew 54.8 ps). The run before it, the same database, ended SIGNOFF FAIL only on the stale slack row, since removed. The project's own figures script fails on the clk register spread (118.4 ps against 60 ps) and on the latest macro clock pin (2.1 ps after the register mean), which come from the clock tree and would need a new clock tree and every later stage; the scan flush and the reset simulation pass (`runs/signoff.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 0 router violations) and its sign-off run ends SIGNOFF OPEN with 28 checks passed: `frozen` passes, the moved ports meet their revised budgets, setup (+1.1 ps) and hold (+2.4 ps) pass in every mode, and only the rate goal is open (`runs/eco.rst`). These runs were made stage by stage on the build folder; one `make signoff` from a clean checkout, which rebuilds everything, was not run.
 
-**Release 1.0** is the commit whose message begins with "Release 1.0" (before the `route_eco` stage). It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run. The commits after it add the `route_eco` stage and the figures above; they are not a release, and no release run was made on them.
+**Release 1.0** is the commit whose message begins with "Release 1.0" (before the `route_eco` stage). It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run. The commits after it add the `route_eco` and `route_registers` stages and the figures above; they are not a release, and no release run was made on them.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS, hold also at FF | setup -1.0 ps at SS (1 endpoint, -1 ps in all), +99.0 ps at TT, +145.8 ps at FF (open); hold +3.7 ps at FF, +17.6 ps at SS, +10.3 ps at TT (pass) | `signoff run`, commit a0bb050 flow; `runs/signoff.rst` |
-| cells | about 46,000 planned | 40,516 after synthesis (macros included); 52,002 standard cells on the final database (+13.0%, taps and fill not counted) | sign-off size check and `make figures DB=build/flow/final.odb`, commit a0bb050 flow |
-| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um); 59.0% on the final database | `make floorplan`, commit ec18365; `make figures DB=build/flow/final.odb`, commit a0bb050 flow |
-| SLVT share | at most 28% of cells | 5.5% on the final database | `make figures DB=build/flow/final.odb`, commit a0bb050 flow |
+| core clock | 941 ps at SS, hold also at FF | setup +0.99 ps at SS, +99.2 ps at TT, +146.0 ps at FF (pass, estimate: typical-only macro views); hold +3.7 ps at FF, +17.6 ps at SS, +10.3 ps at TT (pass) | `signoff run`, commit 264f369 flow; `runs/signoff.rst` |
+| cells | about 46,000 planned | 40,516 after synthesis (macros included); 52,002 standard cells on the final database (+13.0%, taps and fill not counted) | sign-off size check and `make figures DB=build/flow/final.odb`, commit 264f369 flow |
+| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um); 59.0% on the final database | `make floorplan`, commit ec18365; `make figures DB=build/flow/final.odb`, commit 264f369 flow |
+| SLVT share | at most 28% of cells | 5.5% on the final database (2,845 of 52,002 cells) | `make figures DB=build/flow/final.odb`, commit 264f369 flow |
 | rate at the round-trip bound | 4.0 cycles per operation | 4.010 (open) | bench `+test=workload`, `signoff run --only bench`, commit ec18365 |
 | rate at a round trip of 4 x ENTRIES | reported only | 4.114 cycles per operation | bench `+test=workload_at_bound`, commit ec18365 |
 | last R beat to first W beat | at most 7 cycles | 5 (9 with R beats bunched) | bench `+test=latency`, commit ec18365 |
 | interval between completions on one line | one round trip plus turnaround | 50 cycles at a 45-cycle round trip | bench `+test=same_line`, commit ec18365 |
 | coverage | 90% of lines and branches | 100% (562 of 562) and 100% (271 of 271), three exclusions with reasons | `signoff run --only coverage`, commit ec18365 |
 | mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit ec18365 |
-| clock skew at registers | port registers within 5% (47 ps) of their mean; clock-pin slew 60 ps at TT | port registers within 33.5 ps (SS), 33.0 ps (TT), 31.7 ps (FF) of their mean (pass); clock-pin slew 54.8 ps at TT, no pin over (pass) | `signoff run`, commit a0bb050 flow |
-| global routing | no overflow | 0 overflowed edges after extra iterations, on the global route, on the resistance-aware new route of the repair stage and on the route_eco stage's 341 nets | `make global_route`, `make route_repair`, `make route_eco`, commit a0bb050 flow; `runs/routing.rst` |
-| detailed routing, DRC, LVS | clean | 0 router violations after 26 iterations of the repair stage's reroute and after the route_eco stage's route; sign-off routing (0 of 55,436 nets open, 0 shorts), DRC (0 judged markers) and LVS (0 shorts, 0 opens) pass | `make route_repair`, `make route_eco`, `signoff run`, commit a0bb050 flow |
-| static IR drop | 2% per rail with the macro powers | 1.09% (VSS), 1.21% (VDD, 7.65 mV at `u_meta_enables`) (pass) | `signoff run`, commit a0bb050 flow (estimates: typical-only macro views) |
-| power | reported | 126.9 mW at SS, the macros' Liberty power and the specification's macro powers included (estimate) | `signoff run`, commit a0bb050 flow |
-| slew | 250 ps (SDC) | no pin over at any corner, worst 248.2 ps at SS; capacitance and fanout pass (pass) | `signoff run`, commit a0bb050 flow |
-| scan shift, reset simulation, clock figures | every chain, no unknown control output, clk register spread 60 ps, macros ahead of the register mean | 16 chains of 330 to 669 flip-flops shift (pass); 2,698 samples known (pass); clk registers spread 118.4 ps, latest macro 2.1 ps after the register mean (open) | `make scan-flush`, `make reset-sim`, `make figures DB=build/flow/final.odb`, commit a0bb050 flow |
+| clock skew at registers | port registers within 5% (47 ps) of their mean; clock-pin slew 60 ps at TT | port registers within 33.5 ps (SS), 33.0 ps (TT), 31.7 ps (FF) of their mean (pass); clock-pin slew 54.8 ps at TT, no pin over (pass) | `signoff run`, commit 264f369 flow |
+| global routing | no overflow | 0 overflowed edges after extra iterations, on the global route, on the resistance-aware new route of the repair stage and on the route_eco stage's 341 nets | `make global_route`, `make route_repair`, `make route_eco`, commit 264f369 flow; `runs/routing.rst` |
+| detailed routing, DRC, LVS | clean | 0 router violations after 26 iterations of the repair stage's reroute and after the route_eco stage's route; sign-off routing (0 of 55,436 nets open, 0 shorts), DRC (0 judged markers) and LVS (0 shorts, 0 opens) pass | `make route_repair`, `make route_eco`, `signoff run`, commit 264f369 flow |
+| static IR drop | 2% per rail with the macro powers | 1.09% (VSS), 1.21% (VDD, 7.65 mV at `u_meta_enables`) (pass) | `signoff run`, commit 264f369 flow (estimates: typical-only macro views) |
+| power | reported | 126.9 mW at SS, the macros' Liberty power and the specification's macro powers included (estimate) | `signoff run`, commit 264f369 flow |
+| slew | 250 ps (SDC) | no pin over at any corner, worst 248.2 ps at SS; capacitance and fanout pass (pass) | `signoff run`, commit 264f369 flow |
+| scan shift, reset simulation, clock figures | every chain, no unknown control output, clk register spread 60 ps, macros ahead of the register mean | 16 chains of 330 to 669 flip-flops shift (pass); 2,698 samples known (pass); clk registers spread 118.4 ps, latest macro 2.1 ps after the register mean (open) | `make scan-flush`, `make reset-sim`, `make figures DB=build/flow/final.odb`, commit 264f369 flow |
 
-Revised pin plan (ECO, `signoff/teasel_cwe_eco.toml`, on the commit a0bb050 base):
+Revised pin plan (ECO, `signoff/teasel_cwe_eco.toml`, on the commit 264f369 base):
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frozen base | logic, clock tree, outline and unmoved pins kept | 0 changes; 670 moved pins as listed | `signoff run`, ECO on the commit a0bb050 base |
+| frozen base | logic, clock tree, outline and unmoved pins kept | 0 changes; 670 moved pins as listed | `signoff run`, ECO on the commit 264f369 base |
 | cells changed | at most 1,500 | 250 (250 repeaters added, 0 resized, 0 moved) | as above |
 | port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | met; output setup +18.2 ps at SS, input and output hold pass | as above |
-| core clock | 941 ps at SS, hold also at FF | setup -1.1 ps at SS (1 endpoint, the base's cone) (open); hold +2.4 ps at FF (pass) | as above |
+| core clock | 941 ps at SS, hold also at FF | setup +1.1 ps at SS in func and func_revised (pass, estimate); hold +2.4 ps at FF (pass) | as above |
 | slew, IR drop, power | 250 ps; 2% per rail; reported | no pin over (pass); 1.21%; 127.2 mW (estimates) | as above |
 | routing, DRC, LVS, clocks | clean; port registers within 47 ps; clock-pin slew 60 ps | pass; 31.6 ps; 54.8 ps | as above |
-| views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | commit a0bb050 flow |
+| views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | commit 264f369 flow |
 
 The macros have typical-only timing views, so every slack figure is an estimate.
 
