@@ -446,5 +446,12 @@ the ECO's own extraction read setup +1.11 ps and hold +2.44 ps.
      - pass
      - pass (0 of 55,686 nets open)
 
-Only the rate goal stays open on the revision, as on the base. No release
-run was made on this revision's database.
+Only the rate goal stays open on the revision, as on the base. After the
+records were committed (commit e6d12e8), ``signoff run
+signoff/teasel_cwe_eco.toml -j 8 --release --out build/eco/release`` (about
+43 minutes) ended::
+
+    SIGNOFF FAIL teasel_cwe_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+with ``bench_cycles_per_op`` (4.010 against 4.0) the only failing item and
+``record`` passing (29 of 29 figures).

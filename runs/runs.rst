@@ -302,7 +302,7 @@ Runs
      - (not measured)
      - ``routing.rst``
    * - pass of the commit 264f369 flow: route_registers (SLVT twins of 4 registers) after route_eco
-     - GDS and two whole sign-off runs (SIGNOFF FAIL on a stale row, then SIGNOFF OPEN)
+     - GDS, two whole sign-off runs (SIGNOFF FAIL on a stale row, then SIGNOFF OPEN) and a release run (fails on the rate goal alone)
      - +0.99 (SS)
      - 0
      - +3.7 (FF)
@@ -311,7 +311,7 @@ Runs
      - 7,774 (cells without macros)
      - ``routing.rst``, ``signoff.rst``
    * - ECO for the revised pin plan on the commit 264f369 base
-     - GDS, views and the ECO's whole sign-off run (SIGNOFF OPEN)
+     - GDS, views, the ECO's whole sign-off run (SIGNOFF OPEN) and a release run (fails on the rate goal alone)
      - +1.1 (SS)
      - 0
      - +2.4 (FF)

@@ -525,6 +525,13 @@ as before (``signoff/pending``, ``figures``)::
     FAIL clk macros: insertion min 303.5 max 371.5 mean 329.9 ps over 15 clock pins, offset from the register mean -39.6 ps (mean) and +2.1 ps (latest, u_compare.g_array[1].u_low.u_macro/clk), must be below 0
     PASS hclk registers: insertion min 133.0 max 146.7 mean 141.0 ps over 332 clock pins, skew 13.7 ps, limit 60 ps (slow corner, extracted; ...)
 
-These runs were made stage by stage on the build folder, not by one
-``make signoff`` from a clean checkout, and no ``--release`` run was made on
-this flow.
+After these records were committed (commit e6d12e8), ``signoff run
+signoff/teasel_cwe.toml -j 6 --release --out build/release_base`` (about 43
+minutes, beside the revision's release run) ended::
+
+    SIGNOFF FAIL teasel_cwe (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars admit no open item, so the rate goal fails there; every
+other check passes, ``record`` among them (the figures within 2% of
+``runs/signoff.csv``). These runs were made stage by stage on the build
+folder, not by one ``make signoff`` from a clean checkout.

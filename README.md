@@ -10,9 +10,9 @@ The picture (`make picture`, drawn from the final database of the commit 264f369
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit 264f369 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, the `route_eco` stage, which mends the last misses on the extraction of the finished route, and the `route_registers` stage, which gives the registers at the last setup misses their SLVT twin on the same footprint) ends **SIGNOFF OPEN** with 27 checks passed and one item open in `signoff/pending`: the rate goal (4.010 cycles per operation against 4.0, with its cause after three RTL attempts). Among the passes: slack (setup +0.99 ps at SS, hold +3.7 ps at FF, every mode and corner), routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 33.5 ps, clock-pin slew 54.8 ps). The run before it, the same database, ended SIGNOFF FAIL only on the stale slack row, since removed. The project's own figures script fails on the clk register spread (118.4 ps against 60 ps) and on the latest macro clock pin (2.1 ps after the register mean), which come from the clock tree and would need a new clock tree and every later stage; the scan flush and the reset simulation pass (`runs/signoff.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 0 router violations) and its sign-off run ends SIGNOFF OPEN with 28 checks passed: `frozen` passes, the moved ports meet their revised budgets, setup (+1.1 ps) and hold (+2.4 ps) pass in every mode, and only the rate goal is open (`runs/eco.rst`). These runs were made stage by stage on the build folder; one `make signoff` from a clean checkout, which rebuilds everything, was not run.
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit 264f369 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, the `route_eco` stage, which mends the last misses on the extraction of the finished route, and the `route_registers` stage, which gives the registers at the last setup misses their SLVT twin on the same footprint) ends **SIGNOFF OPEN** with 27 checks passed and one item open in `signoff/pending`: the rate goal (4.010 cycles per operation against 4.0, with its cause after three RTL attempts). Among the passes: slack (setup +0.99 ps at SS, hold +3.7 ps at FF, every mode and corner), routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 33.5 ps, clock-pin slew 54.8 ps). The run before it, the same database, ended SIGNOFF FAIL only on the stale slack row, since removed. The project's own figures script fails on the clk register spread (118.4 ps against 60 ps) and on the latest macro clock pin (2.1 ps after the register mean), which come from the clock tree and would need a new clock tree and every later stage; the scan flush and the reset simulation pass (`runs/signoff.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 0 router violations) and its sign-off run ends SIGNOFF OPEN with 28 checks passed: `frozen` passes, the moved ports meet their revised budgets, setup (+1.1 ps) and hold (+2.4 ps) pass in every mode, and only the rate goal is open (`runs/eco.rst`). `signoff run --release` on the same databases fails on both configurations on the rate goal alone (28 and 29 checks passed). These runs were made stage by stage on the build folder; one `make signoff` from a clean checkout, which rebuilds everything, was not run.
 
-**Release 1.0** is the commit whose message begins with "Release 1.0" (before the `route_eco` stage). It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run. The commits after it add the `route_eco` and `route_registers` stages and the figures above; they are not a release, and no release run was made on them.
+**Release 1.0** is the commit whose message begins with "Release 1.0" (before the `route_eco` stage). It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run. The commits after it add the `route_eco` and `route_registers` stages and the figures above; they are not named a release (their release runs are recorded above).
 
 | target | limit | measured | source |
 |---|---|---|---|
