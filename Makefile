@@ -14,7 +14,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_eco route_registers final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_eco route_registers route_clock final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place
 
@@ -45,7 +45,8 @@ $(eval $(call inputs,route_extract,$(BUILD)/route.odb flow/route_extract.tcl,COM
 $(eval $(call inputs,route_repair,$(BUILD)/route.odb $(BUILD)/route.spef flow/route_repair.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_eco,$(BUILD)/route_repaired.odb $(BUILD)/route_repaired.spef flow/route_eco.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_registers,$(BUILD)/route_eco.odb $(BUILD)/route_eco.spef flow/route_registers.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,final,$(BUILD)/route_registers.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
+$(eval $(call inputs,route_clock,$(BUILD)/route_registers.odb $(BUILD)/route_eco.spef flow/route_clock.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,final,$(BUILD)/route_clock.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
 
 # STAGES
 run_stage = start=$$(date +%s); \
@@ -116,6 +117,10 @@ $(BUILD)/route_registers.odb: $(BUILD)/route_registers.md5
 	@$(call run_stage,$(OPENROAD) flow/route_registers.tcl,route_registers)
 	@grep -E '^route_registers:' $(LOGS)/route_registers.log | tail -n 12
 
+$(BUILD)/route_clock.odb: $(BUILD)/route_clock.md5
+	@$(call run_stage,$(OPENROAD) flow/route_clock.tcl,route_clock)
+	@grep -E '^route_clock:|^(worst slack|tns)|Number of violations' $(LOGS)/route_clock.log | tail -n 20
+
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	@$(call run_stage,$(OPENROAD) flow/final.tcl,final)
 	@grep -E '^(Design area|worst slack|tns)' $(LOGS)/final.log
@@ -183,6 +188,7 @@ route_extract: $(BUILD)/route.spef
 route_repair: $(BUILD)/route_repaired.odb
 route_eco: $(BUILD)/route_eco.odb
 route_registers: $(BUILD)/route_registers.odb
+route_clock: $(BUILD)/route_clock.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -506,6 +506,16 @@ The tree is built from the sinks up (``flow/cts.tcl``):
   then gets a BUFx4 on its input for each whole 20 ps of the difference, and
   each macro buffer likewise up to 40 ps ahead of that target, measured again in
   three rounds.
+* Balance on the route's extraction. The balance above measures on placement
+  estimates, and the routed wires move some groups by tens of picoseconds.
+  After the last timing repair, ``flow/route_clock.tcl`` measures every group
+  on the extraction of the finished route: the late groups' drivers and the
+  delay buffers that feed them alone take their SLVT twin, the earliest groups'
+  their RVT twin (same footprint, so no wire changes), each step kept only
+  where setup and hold keep their floors, and a group beyond the twins' reach
+  loses delay buffers next to its driver, with the paths to and from its
+  registers checked with every planned move counted. The target is the
+  project's own clock figure: all clk registers within 60 ps, less 3 ps.
 
 The budget follows from the sinks. A leaf driver adds about 50 ps (gate clone)
 or 45 ps (leaf buffer) to the root tree's arrival at its input, so a gate

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $threads
-read_db $build/route_registers.odb
+read_db $build/route_clock.odb
 read_libraries
 
 global_connect

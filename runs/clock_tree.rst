@@ -302,3 +302,82 @@ arrival at SS, grouped by the tree builder's leaf buffer above it:
      - 369.8 to 499.7 (376.4 to 422.4) ps
      - 400.3 ps
      - 376.6 to 436.0 ps (``clkbuf_leaf_6_clk``, 24 registers, up to 499.7)
+
+Balance on the route's extraction (``route_clock`` stage)
+---------------------------------------------------------
+
+On the final database of the commit 264f369 flow the own figures read a clk
+register spread of 118.4 ps and the latest macro 2.1 ps after the register
+mean. A scratch script (not a committed check) read every clk register's
+arrival at SS on that database's extraction and grouped the registers by the
+cell that drives their clock pin:
+
+* 10,009 of the 10,025 registers arrive between 337.9 and 405.3 ps; the rest
+  are eight registers behind three leaf buffers (``clkleaf_clk_72`` to
+  ``clkleaf_clk_74``, 435 to 456 ps). Their delay buffers sit at x = 49 um,
+  40 um west of their tree buffer (``clkbuf_leaf_6_clk``, x = 88 um), which
+  drives seven sinks; the first buffer of each chain takes 54 ps against about
+  27 ps for the others, so the placement estimate that the balance step used
+  had these groups early and gave them three and four buffers.
+* The upper end, 396 to 405 ps, is about 30 clock-gate clones of the compare
+  array (input, skid, old, hold, merge and decide gates); the lower end, 338
+  to 345 ps, leaf buffers west of the array and a few clones.
+* The compare macro ``u_compare.g_array[1].u_low`` arrives at 371.5 ps,
+  behind its clock buffer and four delay buffers.
+* Each register's worst hold slack over its output paths is 4 to 15 ps on
+  those clones, so moving a clone 28 ps earlier (one delay buffer) breaks
+  hold downstream; the SLVT twins of a clone and its two buffers move it
+  about 12 to 17 ps, and the hold loss is then within reach.
+
+The new stage ``flow/route_clock.tcl`` runs after ``route_registers`` on its
+database and the ``route_eco`` extraction (``doc/plan.rst``, Clocking). Its
+lines from ``make views`` (2,076 s, 12 threads), abridged::
+
+    route_clock: clk registers from 337.9 to 456.3 ps, mean 369.5 ps; window end 394.9 ps; setup 0.99 ps, hold 3.69 ps
+    route_clock: clkleaf_clk_73 456.3 -> 429.3 ps with 5 SL twins, target 394.9 ps
+    route_clock: clkleaf_clk_74 456.0 -> 429.0 ps with 5 SL twins, target 394.9 ps
+    route_clock: clkleaf_clk_72 435.4 -> 411.5 ps with 4 SL twins, target 394.9 ps
+    route_clock: u_compare.u_input_gate.u_icg_clone_22 405.3 -> 393.8 ps with 2 SL twins, target 394.9 ps
+    route_clock: u_compare.u_input_gate.u_icg_clone_23: clkpad_876 given back, setup 0.99 ps, hold 0.68 ps with it
+    route_clock: u_compare.u_input_gate.u_icg_clone_23 403.2 -> 396.1 ps with 1 SL twins, target 394.9 ps
+    ... (29 more clones, 1 or 2 SL twins each)
+    route_clock: clkmacro_clk_11 371.5 -> 364.8 ps with 1 SL twins, target 365.5 ps
+    route_clock: clkleaf_clk_52 337.9 -> 345.9 ps with 1 R twins, target 339.1 ps
+    route_clock: 51 cells took another threshold flavour; clk registers from 341.4 to 429.3 ps, mean 369.0 ps; window end 398.4 ps; setup 0.99 ps, hold 1.70 ps
+    route_clock: clkleaf_clk_73: a path to clkleaf_clk_72 would keep -1.74 ps; clkleaf_clk_72 moves 46.8 ps instead
+    route_clock: clkleaf_clk_72: 2 delay buffers removed, 46.8 ps earlier (measured): clkpad_465 clkpad_464
+    route_clock: clkleaf_clk_74: 2 delay buffers removed, 44.1 ps earlier (measured): clkpad_661 clkpad_660
+    route_clock: clkleaf_clk_73: 2 delay buffers removed, 44.2 ps earlier (measured): clkpad_669 clkpad_668
+    route_clock: 6 delay buffers removed, 3 clock nets routed again
+    [INFO DRT-0199]   Number of violations = 0.     (sixth iteration of the stage's detailed route)
+    route_clock: extraction of the changed route: clk registers from 341.4 to 396.1 ps (54.7 ps), mean 368.9 ps, latest macro 364.8 ps; setup 1.00 ps, hold 1.70 ps
+
+The hold path that held ``clkleaf_clk_73`` back runs from
+``u_entry_ctrl.row_read_q[22]`` (behind ``clkleaf_clk_73``) to the scan input
+of ``u_entry_ctrl.busy_q[21]`` (behind ``clkleaf_clk_72``), 19.5 ps on the
+old tree with the launch 21 ps after the capture; the stage therefore moved
+both groups by about the same amount. The worst hold slack of the flow's
+extraction fell from +3.69 ps to +1.70 ps (the floor is 1.0 ps): the moved
+clones' registers launch paths whose hold repair had counted on their late
+clock. Of the 51 cells that changed flavour, six delay buffers were then
+removed; on the final database the own figures read 2,889 SLVT cells (2,845
+before) and 51,996 standard cells (52,002 before).
+
+``make figures DB=build/flow/final.odb`` on the final database of this flow
+(the final stage reads ``route_clock.odb``)::
+
+    PASS SLVT share 5.6% (2889 of 51996 standard cells, taps and fill not counted), limit 28%
+    PASS utilization of the L core 59.0%, limit 70% (7773 um2 of cells and 13853 um2 of macros over a core of 36661 um2, 56.1% of the die, taps and fill not counted)
+    PASS cell count 51996 against the planned 46000, +13.0%, limit +-25% (taps and fill not counted)
+    PASS clk registers: insertion min 341.4 max 396.1 mean 368.9 ps over 10025 clock pins, skew 54.7 ps, limit 60 ps (slow corner, extracted; earliest u_compare.g_array[1].capture_q[125]_reg/CLK, latest u_compare.input_data_q[307]_reg/CLK)
+    PASS clk macros: insertion min 303.5 max 364.8 mean 329.4 ps over 15 clock pins, offset from the register mean -39.5 ps (mean) and -4.2 ps (latest, u_compare.g_array[1].u_low.u_macro/clk), must be below 0
+    PASS hclk registers: insertion min 133.0 max 146.7 mean 141.0 ps over 332 clock pins, skew 13.7 ps, limit 60 ps (slow corner, extracted; earliest u_regs.rdata_q[30]_reg/CLK, latest u_cdc.snapshot_q[134]_reg/CLK)
+    design_figures: passed
+
+The final stage's own report on the same extraction: setup +1.00 ps, hold
++1.70 ps (flow corners SS and FF); the sign-off results are in
+``signoff.rst``.
+
+What was not done: the five clones and the macro branch that kept some of
+their cells, and the early groups other than ``clkleaf_clk_52``, were not
+examined path by path; no hold cell was added for a clone that could not move.

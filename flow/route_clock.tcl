@@ -1,0 +1,501 @@
+source flow/settings.tcl
+source flow/route_common.tcl
+set_thread_count $route_threads
+read_db $build/route_registers.odb
+read_libraries
+set block [ord::get_db_block]
+
+# SETTINGS OF THIS STAGE
+# The clock tree's balance step (cts.tcl) measures on placement estimates. On the extraction of the
+# finished route, the clk registers of the commit 264f369 flow spread from 337.9 to 456.3 ps at SS
+# against the project's 60 ps (runs/clock_tree.rst): eight registers behind three leaf buffers whose
+# pads sit 40 um from their tree buffer arrive 435 to 456 ps, and about 30 clock-gate clones in the
+# compare array 396 to 405 ps; one compare macro arrives after the registers' mean. This stage
+# moves the late ones earlier on the route's own extraction:
+# 1. Each late group's driver (leaf buffer, clock-gate clone or macro clock buffer) and the delay
+#    buffers that feed it alone take their SLVT twin, driver first, until the group arrives in the
+#    window. Then the earliest groups take RVT twins the same way, so that the window's start moves
+#    up to the latest group's reach, and the late groups are stepped again against the new window.
+#    The twins have the same footprint, pins and obstructions (checked as in route_registers.tcl),
+#    so no wire changes and the extraction times every step exactly; steps that break the setup or
+#    hold floors below are given back, last first.
+# 2. A group still late after that loses delay buffers next to its driver, as many as its measured
+#    lateness needs; only the clock nets that join the remaining cells are routed again.
+# The window: a group's latest register may arrive at most register_skew_limit - window_guard after
+# the earliest register, the project's own clock figure (scripts/design_figures.tcl).
+set register_skew_limit 60.0
+set window_guard 3.0
+# A macro clock pin must arrive at least this much (ps) before the registers' mean.
+set macro_guard 4.0
+# Twins moved a clock-gate clone with its two delay buffers by about 12 ps on the commit 264f369
+# route; a group later than the window's end by more than this is left to step 2.
+set twin_reach 15.0
+# Worst setup and hold slack (ps) that a step may leave, or the starting figure if that is lower.
+set setup_floor 0.5
+set hold_floor 1.0
+# A removed delay buffer moves its group's registers earlier by its measured delay. Each path from
+# or to those registers must keep this much slack (ps) with the other groups' moves counted.
+set removal_margin 5.0
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route_eco.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/teasel_cwe_func.sdc
+unset_case_analysis [get_ports $scan_enable_port]
+
+proc worst {delay} {
+    set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    return [get_property $path_end slack]
+}
+
+# Late arrival of the rising edge of clk at the slow corner (ps), as the own figures read it.
+proc arrival {pin} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} continue
+        set time [expr {1e12 * ([$path arrival] - [[sta::find_clock clk] time rise])}]
+        if {$found eq "" || $time > $found} {
+            set found $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# The same footprint check as route_registers.tcl: size, pin boxes and routing obstructions.
+proc routed_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend shapes [list [$mterm getName] [lsort $boxes]]
+    }
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort -index 0 $shapes] [lsort $obstructions]]
+}
+
+proc flavour_twin {master flavour} {
+    set name [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] _ASAP7_75t_$flavour]
+    set other [[ord::get_db] findMaster $name]
+    if {$name eq [$master getName] || $other eq "NULL" || [routed_shapes $master] ne [routed_shapes $other]} {
+        return ""
+    }
+    return $name
+}
+
+# The timer's pin of an instance. In a run of this stage, sta::find_pin returned NULL for the clock
+# pin of a clock-gate clone whose twin had been taken and given back, while the instance's own pin
+# list still held it, so the list is searched when the name is not found.
+proc timer_pin {inst_name port} {
+    set pin [sta::find_pin $inst_name/$port]
+    if {$pin ne "NULL"} {
+        return $pin
+    }
+    set inst [sta::find_instance $inst_name]
+    if {$inst ne "NULL"} {
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_full_name $pin] eq "$inst_name/$port"} {
+                return $pin
+            }
+        }
+    }
+    error "route_clock: the timer has no pin $inst_name/$port"
+}
+
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+# A group's driver and the buffers above it that feed nothing else, nearest first.
+proc chain {driver} {
+    set cells [list $driver]
+    set inst $driver
+    while {1} {
+        set input [clock_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        set above [driver_of $net]
+        if {$above eq "NULL" || [llength [$net getITerms]] != 2 || [$above findITerm A] eq "NULL"
+            || ![string match BUF* [[$above getMaster] getName]]} break
+        lappend cells $above
+        set inst $above
+    }
+    return $cells
+}
+
+# GROUPS
+# Every clk register and macro clock pin, under the cell that drives its clock net.
+set macro_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_names [$inst getName] 1
+    }
+}
+proc measure {} {
+    global block macro_names groups macro_pins
+    worst max
+    set groups {}
+    set macro_pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set time [arrival $pin]
+        if {$time eq ""} continue
+        set db_pin [sta::sta_to_db_pin $pin]
+        set driver [[driver_of [$db_pin getNet]] getName]
+        if {[dict exists $macro_names [[$db_pin getInst] getName]]} {
+            dict lappend macro_pins $driver [list $time [get_full_name $pin]]
+        } else {
+            dict lappend groups $driver [list $time [get_full_name $pin]]
+        }
+    }
+}
+# Timed again after a change to one group: only that group's sinks are read anew.
+proc measure_group {driver sinks_of} {
+    upvar #0 $sinks_of found
+    worst max
+    set sinks {}
+    foreach sink [dict get $found $driver] {
+        lappend sinks [list [arrival [sta::find_pin [lindex $sink 1]]] [lindex $sink 1]]
+    }
+    dict set found $driver $sinks
+}
+proc span {} {
+    global groups
+    set times {}
+    dict for {driver sinks} $groups {
+        foreach sink $sinks {
+            lappend times [lindex $sink 0]
+        }
+    }
+    set times [lsort -real $times]
+    set sum 0.0
+    foreach time $times {
+        set sum [expr {$sum + $time}]
+    }
+    return [list [lindex $times 0] [lindex $times end] [expr {$sum / [llength $times]}]]
+}
+proc latest {sinks} {
+    return [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 0}]]
+}
+proc earliest {sinks} {
+    return [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]]
+}
+
+measure
+lassign [span] first last mean
+set window_end [expr {$first + $register_skew_limit - $window_guard}]
+set start_setup [worst max]
+set start_hold [worst min]
+set setup_limit [expr {min($start_setup, $setup_floor)}]
+set hold_limit [expr {min($start_hold, $hold_floor)}]
+puts [format "route_clock: clk registers from %.1f to %.1f ps, mean %.1f ps; window end %.1f ps; setup %.2f ps, hold %.2f ps" \
+    $first $last $mean $window_end $start_setup $start_hold]
+
+# 1. SLVT TWINS
+proc swap {inst master} {
+    replace_cell [sta::find_instance [$inst getName]] $master
+    if {[[$inst getMaster] getName] ne $master} {
+        error "route_clock: [$inst getName] did not take $master"
+    }
+}
+# Steps a group's chain to the given flavour, driver first, until the group's latest sink is at or
+# before the target (late groups, SL) or its earliest at or after it (early groups, R). Steps that
+# leave setup or hold under their floors are given back, last first. Returns the steps kept.
+proc step_group {driver sinks_of flavour target} {
+    global block setup_limit hold_limit
+    upvar #0 $sinks_of found
+    set done {}
+    foreach inst [chain [$block findInst $driver]] {
+        set twin [flavour_twin [$inst getMaster] $flavour]
+        if {$twin eq ""} continue
+        lappend done [list $inst [[$inst getMaster] getName]]
+        swap $inst $twin
+        measure_group $driver $sinks_of
+        set sinks [dict get $found $driver]
+        if {$flavour eq "SL" ? [latest $sinks] <= $target : [earliest $sinks] >= $target} break
+    }
+    while {[llength $done]} {
+        set setup [worst max]
+        set hold [worst min]
+        if {$setup >= $setup_limit && $hold >= $hold_limit} break
+        puts [format "route_clock: %s: %s given back, setup %.2f ps, hold %.2f ps with it" $driver \
+            [[lindex $done end 0] getName] $setup $hold]
+        swap {*}[lindex $done end]
+        set done [lrange $done 0 end-1]
+        measure_group $driver $sinks_of
+    }
+    return $done
+}
+
+set swapped 0
+proc step_groups {flavour} {
+    global groups macro_pins window_end register_skew_limit window_guard macro_guard swapped twin_reach
+    lassign [span] first last mean
+    set chosen {}
+    if {$flavour eq "SL"} {
+        dict for {driver sinks} $groups {
+            if {[latest $sinks] > $window_end} {
+                lappend chosen [list [latest $sinks] $driver groups $window_end]
+            }
+        }
+        dict for {driver pins} $macro_pins {
+            if {[latest $pins] > $mean - $macro_guard} {
+                lappend chosen [list [latest $pins] $driver macro_pins [expr {$mean - $macro_guard}]]
+            }
+        }
+        set chosen [lsort -real -decreasing -index 0 $chosen]
+    } else {
+        # Groups more than twin_reach late are left to the buffer removal below, which brings them
+        # into the window.
+        set reach $first
+        dict for {driver sinks} $groups {
+            if {[latest $sinks] <= $window_end + $twin_reach} {
+                set reach [expr {max($reach, [latest $sinks])}]
+            }
+        }
+        set bound [expr {min($reach - $register_skew_limit + $window_guard, $mean)}]
+        dict for {driver sinks} $groups {
+            if {[earliest $sinks] < $bound} {
+                lappend chosen [list [earliest $sinks] $driver groups $bound]
+            }
+        }
+        set chosen [lsort -real -increasing -index 0 $chosen]
+    }
+    foreach item $chosen {
+        lassign $item before driver sinks_of target
+        set done [step_group $driver $sinks_of $flavour $target]
+        upvar #0 $sinks_of found
+        set sinks [dict get $found $driver]
+        set after [expr {$flavour eq "SL" ? [latest $sinks] : [earliest $sinks]}]
+        incr swapped [llength $done]
+        puts [format "route_clock: %s %.1f -> %.1f ps with %d %s twins, target %.1f ps" $driver $before $after \
+            [llength $done] $flavour $target]
+    }
+}
+# Late groups and macros first; then, if the registers still spread over the window, the earliest
+# groups are slowed towards it; the window's end follows the first register.
+step_groups SL
+step_groups R
+lassign [span] first last mean
+set window_end [expr {$first + $register_skew_limit - $window_guard}]
+step_groups SL
+lassign [span] first last mean
+set window_end [expr {$first + $register_skew_limit - $window_guard}]
+puts [format "route_clock: %d cells took another threshold flavour; clk registers from %.1f to %.1f ps, mean %.1f ps; window end %.1f ps; setup %.2f ps, hold %.2f ps" \
+    $swapped $first $last $mean $window_end [worst max] [worst min]]
+
+# 2. DELAY BUFFERS REMOVED
+# For each group still late: the fewest buffers next to its driver whose measured delays bring its
+# latest register into the window without taking its earliest before the first register.
+measure
+lassign [span] first last mean
+set window_end [expr {$first + $register_skew_limit - $window_guard}]
+# {count advance} for removing the driver's count nearest buffers, or "" where the chain is too short
+# or the group would come before the first register.
+proc removal_plan {driver count} {
+    global block groups first
+    set cells [chain [$block findInst $driver]]
+    if {$count >= [llength $cells]} {
+        return ""
+    }
+    set driver_time [arrival [timer_pin $driver [[[clock_input [lindex $cells 0]] getMTerm] getName]]]
+    set advance [expr {$driver_time - [arrival [timer_pin [[lindex $cells $count] getName] A]]}]
+    if {[earliest [dict get $groups $driver]] - $advance < $first} {
+        return ""
+    }
+    return [list [lrange $cells 1 $count] $advance]
+}
+set removals {}
+dict for {driver sinks} $groups {
+    set late [latest $sinks]
+    if {$late <= $window_end} continue
+    for {set count 1} {[set plan [removal_plan $driver $count]] ne ""} {incr count} {
+        if {$late - [lindex $plan 1] <= $window_end} break
+    }
+    if {$plan eq ""} {
+        puts [format "route_clock: %s at %.1f ps: no count of its delay buffers fits the window" $driver $late]
+        continue
+    }
+    dict set removals $driver $plan
+}
+
+# The moves, per register instance, and the paths that they shorten.
+proc advances {} {
+    global removals groups
+    set moved {}
+    dict for {driver plan} $removals {
+        foreach sink [dict get $groups $driver] {
+            dict set moved [instance_name [lindex $sink 1]] [lindex $plan 1]
+        }
+    }
+    return $moved
+}
+proc instance_name {pin_name} {
+    return [join [lrange [split $pin_name /] 0 end-1] /]
+}
+proc moved_by {moved pin} {
+    set name [instance_name [get_full_name $pin]]
+    return [expr {[dict exists $moved $name] ? [dict get $moved $name] : 0.0}]
+}
+# The worst slack, with every planned move counted, of the hold paths from the group's registers
+# and the setup paths into them.
+proc removal_slack {driver} {
+    global removals groups removal_margin
+    set moved [advances]
+    set owner {}
+    dict for {name sinks} $groups {
+        foreach sink $sinks {
+            dict set owner [instance_name [lindex $sink 1]] $name
+        }
+    }
+    set partner ""
+    set advance [lindex [dict get $removals $driver] 1]
+    set clock_pins {}
+    set data_pins {}
+    foreach sink [dict get $groups $driver] {
+        set pin [sta::find_pin [lindex $sink 1]]
+        lappend clock_pins $pin
+        set inst [sta::find_instance [instance_name [lindex $sink 1]]]
+        foreach data [get_pins -of_objects $inst -filter "direction == input"] {
+            if {![get_property $data is_clock] && [get_nets -quiet -of_objects $data] ne ""} {
+                lappend data_pins $data
+            }
+        }
+    }
+    set limit [expr {$advance + $removal_margin}]
+    set slack 1e30
+    foreach path_end [find_timing_paths -from $clock_pins -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
+        set end [get_property $path_end endpoint]
+        set moved_slack [expr {[get_property $path_end slack] - $advance + [moved_by $moved $end]}]
+        if {$moved_slack < $slack} {
+            set slack $moved_slack
+            set partner [expr {[dict exists $owner [instance_name [get_full_name $end]]] ? [dict get $owner [instance_name [get_full_name $end]]] : ""}]
+        }
+    }
+    foreach path_end [find_timing_paths -to $data_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
+        set start [get_property $path_end startpoint]
+        set moved_slack [expr {[get_property $path_end slack] - $advance + [moved_by $moved $start]}]
+        if {$moved_slack < $slack} {
+            set slack $moved_slack
+            set partner [expr {[dict exists $owner [instance_name [get_full_name $start]]] ? [dict get $owner [instance_name [get_full_name $start]]] : ""}]
+        }
+    }
+    return [list $slack $partner]
+}
+# A group whose worst path would fall under the margin moves its partner (the group at the path's
+# other end) one buffer further where that group is moving too and can; otherwise it keeps its
+# buffers. The plan is checked again after each change.
+set checking 1
+while {$checking} {
+    set checking 0
+    foreach driver [dict keys $removals] {
+        lassign [removal_slack $driver] slack partner
+        if {$slack >= $removal_margin} continue
+        set checking 1
+        if {$partner ne "" && $partner ne $driver && [dict exists $removals $partner]} {
+            set plan [removal_plan $partner [expr {[llength [lindex [dict get $removals $partner] 0]] + 1}]]
+            if {$plan ne ""} {
+                puts [format "route_clock: %s: a path to %s would keep %.2f ps; %s moves %.1f ps instead" $driver $partner \
+                    $slack $partner [lindex $plan 1]]
+                dict set removals $partner $plan
+                break
+            }
+        }
+        puts [format "route_clock: %s keeps its delay buffers: a path would keep %.2f ps" $driver $slack]
+        dict unset removals $driver
+        break
+    }
+}
+
+set dirty {}
+set removed 0
+dict for {driver plan} $removals {
+    lassign $plan cells advance
+    set driver_inst [$block findInst $driver]
+    set top [lindex $cells end]
+    set source [[$top findITerm A] getNet]
+    set input [clock_input $driver_inst]
+    puts [format "route_clock: %s: %d delay buffers removed, %.1f ps earlier (measured): %s" $driver [llength $cells] \
+        $advance [join [lmap cell $cells {$cell getName}]]]
+    $input disconnect
+    foreach cell $cells {
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    $input connect $source
+    lappend dirty $source
+}
+
+if {$removed} {
+    # REROUTE
+    # The nets that now reach the drivers lose their wires and are routed again; the global router
+    # takes only the nets without wires, so every other net keeps its detailed route.
+    destroy_wires $dirty
+    puts "route_clock: $removed delay buffers removed, [llength $dirty] clock nets routed again"
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+        -congestion_report_file $build/congestion_route_clock.rpt -verbose
+    filler_placement [fill_masters]
+    global_connect
+    check_placement -verbose
+    route_unrouted $block $build/route_clock_drc.rpt route_clock
+    check_antennas -report_file $build/route_clock_antennas.rpt
+}
+check_placement -verbose
+write_db $build/route_clock.odb
+
+# REPORTS
+# On wires extracted from the changed route, and the SDC read again after them, since the port
+# budgets follow the registers' mean arrival.
+foreach {layer ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route_clock.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route_clock.spef
+}
+read_sdc constraints/teasel_cwe_func.sdc
+unset_case_analysis [get_ports $scan_enable_port]
+measure
+lassign [span] first last mean
+set macro_latest [tcl::mathfunc::max {*}[lmap {driver pins} $macro_pins {latest $pins}]]
+puts [format "route_clock: extraction of the changed route: clk registers from %.1f to %.1f ps (%.1f ps), mean %.1f ps, latest macro %.1f ps; setup %.2f ps, hold %.2f ps" \
+    $first $last [expr {$last - $first}] $mean $macro_latest [worst max] [worst min]]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
