@@ -183,16 +183,16 @@ Later runs will replace them.
      - insertion delay at SS
      - run
    * - ``clk`` registers (10,025 pins)
-     - 337.9 to 456.3 ps, mean 369.5 ps, spread 118.4 ps
+     - 341.4 to 396.1 ps, mean 368.9 ps, spread 54.7 ps
      - ``make figures DB=build/flow/final.odb`` on the pass of the commit
-       264f369 flow, extracted (run record Sign-off, the runs of that flow)
+       b39ea27 flow, extracted (run record Sign-off, the run of that flow)
    * - ``clk`` macros (15 pins)
-     - 303.5 to 371.5 ps, mean 329.9 ps (39.6 ps ahead of the registers'
-       mean, the latest pin 2.1 ps after it)
+     - 303.5 to 364.8 ps, mean 329.4 ps (39.5 ps ahead of the registers'
+       mean, the latest pin 4.2 ps ahead of it)
      - as above
    * - ``clk`` port registers
-     - within 33.5 ps of their mean at SS (mean 345.0 ps by the sign-off
-       command's own measure), 33.0 ps at TT, 31.7 ps at FF
+     - within 25.6 ps of their mean at SS (mean 344.5 ps by the sign-off
+       command's own measure), 27.5 ps at TT, 28.5 ps at FF
      - ``signoff run signoff/teasel_cwe.toml`` on the same database
    * - ``hclk`` registers (332 pins)
      - 133.0 to 146.7 ps, mean 141.0 ps
@@ -205,16 +205,16 @@ The top's tree must allow for these points.
 
 * The port budgets count from the registers' mean arrival. A register at the
   top that talks to the block should get its edge about as late as the block's
-  mean, about 371 ps after the edge at the ``clk`` pin on the run above, and
+  mean, about 369 ps after the edge at the ``clk`` pin on the run above, and
   about 141 ps after the ``hclk`` pin. The top's tree builder must be given
   these figures as the insertion delay of the two pins, or it will balance the
   pins themselves against the top's registers.
 * The Liberty views are written with the tree propagated, so their arcs from
   the clock pins already contain the insertion delay.
 * The specification allows the block's port registers 47 ps (5% of the period)
-  around their mean. On the run above they stay within 33.8 ps at every
-  corner. The spread over all ``clk`` registers (118.4 ps) is wider than the
-  project's own 60 ps figure and is listed as open.
+  around their mean. On the run above they stay within 28.5 ps at every
+  corner, and all ``clk`` registers within 54.7 ps at SS, inside the
+  project's own 60 ps figure.
 
 Resets
 ------
@@ -272,7 +272,7 @@ Scan
 The block has 16 mux-D scan chains, stitched by location after global placement.
 Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain. On the
-pass of the commit 264f369 flow the chains hold 10,353 flip-flops, 330 to 669
+pass of the commit b39ea27 flow the chains hold 10,353 flip-flops, 330 to 669
 to a chain (``make scan-flush`` on its ``final.v``). The stitch stage writes the order
 of each chain to ``build/flow/scan_chains.txt``.
 
@@ -305,9 +305,9 @@ VDD and VSS. That is the block's share, measured from its M9 pins. The drop in
 the top's grid down to those pins adds to it, so the chip's budget must hold the
 top's drop in addition to the block's 12.6 mV.
 
-On the pass of the commit 264f369 flow the drop was 1.09% on VSS and 1.21% on
-VDD (7.65 mV, at ``u_meta_enables``), against the 2%. The power was 126.9 mW
-at SS, about 201 mA at 0.63 V, with the workload run's activity and the macro
+On the pass of the commit b39ea27 flow the drop was 1.09% on VSS and 1.21% on
+VDD (7.65 mV, at ``u_meta_enables``), against the 2%. The power was 127.0 mW
+at SS, about 202 mA at 0.63 V, with the workload run's activity and the macro
 powers of the specification (``signoff run signoff/teasel_cwe.toml``, an
 estimate). The first routed pass, with one M5 strap set for every
 macro, dropped 12.0%; its record is in the run record Power grid.

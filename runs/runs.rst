@@ -319,3 +319,12 @@ Runs
      - 0 router violations; deck 0 judged markers; LVS pass
      - 250 cells added, 0 resized, 0 moved
      - ``eco.rst``
+   * - pass of the commit b39ea27 flow: route_clock (clock groups balanced on the route's extraction) after route_registers
+     - GDS, views and a whole sign-off run (SIGNOFF OPEN, only the rate goal); own figures pass
+     - +1.0 (SS)
+     - 0
+     - +1.7 (FF)
+     - 0 (3 clock nets rerouted)
+     - 0 router violations after the stage's sixth iteration; deck 0 judged markers; LVS pass
+     - 7,773 (cells without macros)
+     - ``clock_tree.rst``, ``signoff.rst``

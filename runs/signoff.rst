@@ -535,3 +535,63 @@ The release bars admit no open item, so the rate goal fails there; every
 other check passes, ``record`` among them (the figures within 2% of
 ``runs/signoff.csv``). These runs were made stage by stage on the build
 folder, not by one ``make signoff`` from a clean checkout.
+
+Whole sign-off run of the commit b39ea27 flow
+---------------------------------------------
+
+The flow of commit b39ea27 adds the ``route_clock`` stage after
+``route_registers`` (``runs/clock_tree.rst``, balance on the route's
+extraction). ``make views`` rebuilt ``route_clock``, ``final``, the GDS and the
+views (43.8 minutes); ``signoff run signoff/teasel_cwe.toml -j 6 --record``
+(42.6 minutes, beside the ECO's detailed route) ended::
+
+    SIGNOFF OPEN teasel_cwe (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - slack
+     - pass
+     - setup +1.0 ps at SS (``_62715_`` to
+       ``u_response.u_old_low.u_macro/addr_in[5]``, as before), +98.3 ps at
+       TT, +146.0 ps at FF; hold +15.1 ps at SS, +7.8 ps at TT, +1.7 ps at
+       FF (``u_compare.input_data_q[357]`` to the scan input of
+       ``input_data_q[358]``) in both modes; shift setup +4.49 ns
+   * - clocks
+     - pass
+     - port registers of clk within 25.6 ps (SS), 27.5 ps (TT), 28.5 ps (FF)
+       of their mean (limit 47.05 ps); clock-pin slew 54.8 ps at TT, 0 of
+       10,357 pins over 60 ps
+   * - electrical
+     - pass
+     - no pin over the slew limit (worst 248.2 ps at ``_53000_/B``, SS);
+       capacitance and fanout pass
+   * - ir, power
+     - pass
+     - 1.09% on VSS, 1.21% on VDD; 127.0 mW at SS (estimates)
+   * - routing, drc, lvs
+     - pass
+     - 0 of 55,430 nets open, 0 shorts, 0 router rule violations; deck 0
+       judged markers; LVS 0 shorts, 0 opens
+   * - goals
+     - open
+     - 4.010 cycles per operation against 4.0
+
+Against the commit 264f369 pass: setup unchanged (+0.99 to +1.0 ps, the same
+endpoint); hold at FF from +3.7 ps to +1.7 ps, at TT from +10.3 ps to
++7.8 ps, since the compare clones that moved earlier launch into scan inputs
+whose hold cells had counted on their late clock; the port-register window
+from 33.5 ps to 25.6 ps at SS. The timing, power and IR figures rest on the
+macros' typical-only views and are estimates.
+
+The project's own checks on the same database all pass, and the ``figures``
+row is removed from ``signoff/pending``: ``make figures
+DB=build/flow/final.odb`` (clk registers 341.4 to 396.1 ps, spread 54.7 ps;
+latest macro 4.2 ps ahead of the register mean; SLVT 5.6%; lines in
+``clock_tree.rst``), ``make scan-flush`` (16 chains, 10,353 flip-flops, 330
+to 669 to a chain, ``build/flow/final.v``) and ``make reset-sim`` (2,698
+samples known over 96 clk cycles). These runs were made stage by stage on the
+build folder, not by one ``make signoff`` from a clean checkout.
