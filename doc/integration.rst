@@ -373,14 +373,15 @@ These are not measured yet:
 * a capture mode: no capture SDC and no test patterns exist
 
 This is measured and still misses the specification, on both revisions (the
-run records Sign-off and ECO for the revised pin plan, commit 264f369 flow):
+run records Sign-off and ECO for the revised pin plan, commit b39ea27 flow):
 the rate at the round-trip bound (4.010 cycles per operation against 4.0).
 Setup, hold, slew, capacitance and fanout pass at every corner on both
 revisions, with small margins that rest on the macros' typical-only views
-(estimates): setup +0.99 ps at SS on the base (+1.1 ps after the ECO), on the
-path from ``_62715_`` to the old-image macro's ``addr_in[5]``; hold +3.7 ps
-at FF on the base, +2.4 ps after the ECO. The Liberty views carry these paths
-as they are.
+(estimates): setup +1.0 ps at SS on the base (+1.09 ps after the ECO), on the
+path from ``_62715_`` to the old-image macro's ``addr_in[5]``; hold +1.7 ps
+at FF on both, on a scan-shift path inside the compare array
+(``input_data_q[357]`` to the scan input of ``input_data_q[358]``). The
+Liberty views carry these paths as they are.
 
 The revision's sign-off configuration is ``signoff/teasel_cwe_eco.toml``; its
 mode ``func_revised`` holds the 470 ps and 489 ps budgets, which the moved

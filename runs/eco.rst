@@ -455,3 +455,73 @@ signoff/teasel_cwe_eco.toml -j 8 --release --out build/eco/release`` (about
 
 with ``bench_cycles_per_op`` (4.010 against 4.0) the only failing item and
 ``record`` passing (29 of 29 figures).
+
+ECO on the base of the commit b39ea27 flow
+------------------------------------------
+
+``make eco-views`` ran on the final database of the commit b39ea27 flow (the
+base with the ``route_clock`` stage), beside the base's sign-off run.
+``eco_place`` (151 s) moved the same 670 write-channel pins, added the same
+250 repeaters and resized none; ``eco_route`` (3,476 s) converged::
+
+    [INFO DRT-0199]   Number of violations = 4614.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 141.
+    [INFO DRT-0199]   Number of violations = 65.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its own report read setup -3.34 ps and hold -6.26 ps, and ``m_axi_b*`` out
+-3.3 ps. That report reads the SDC before the SPEF, so the port budgets,
+which follow the registers' mean clock arrival, were set on a timer without
+wire parasitics. A scratch session on the same database and SPEF with the SDC
+read after the SPEF (as the final stage does) read +1.09 ps setup and
++1.70 ps hold, with no port path among the worst; the sign-off run below
+agrees. The stage's order is a weakness of ``eco/eco_route.tcl`` and is not
+fixed, since the change would rebuild the ECO. ``make eco-views`` (154 s
+slow, 142 s fast) passes its LEF comparison, and ``make check-floorplan-eco``
+passes.
+
+``signoff run signoff/teasel_cwe_eco.toml --out build/eco/signoff -j 6
+--record`` (50.4 minutes, beside the base's release run and a CI rehearsal)::
+
+    SIGNOFF OPEN teasel_cwe_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (commit b39ea27 flow)
+     - ECO
+   * - setup at SS (func, func_revised)
+     - +1.0 ps (``_62715_`` to ``u_response.u_old_low`` ``addr_in[5]``)
+     - +1.09 ps (same path)
+   * - setup at TT, FF
+     - +98.3 ps, +146.0 ps
+     - +100.0 ps, +146.3 ps
+   * - hold at FF, SS, TT
+     - +1.7 ps, +15.1 ps, +7.8 ps
+     - +1.7 ps, +15.1 ps, +7.8 ps
+   * - output setup in ``func_revised`` at SS
+     - (not a mode of the base)
+     - +16.9 ps (``m_axi_bready``)
+   * - slew at SS
+     - no pin over (worst 248.2 ps)
+     - no pin over (worst 248.2 ps)
+   * - frozen; cells changed
+     - (not checked on the base)
+     - ports, logic, clock tree, pins and outline: 0 changes outside the
+       listed 670 pins; 250 (limit 1,500)
+   * - clocks
+     - port registers within 25.6 ps, clock-pin slew 54.8 ps
+     - 23.7 ps, 54.8 ps
+   * - IR drop, power
+     - 1.21%, 127.0 mW
+     - 1.21%, 127.2 mW (estimates)
+   * - routing, DRC, LVS
+     - pass
+     - pass (0 of 55,680 nets open)
+
+Only the rate goal stays open on the revision, as on the base. The timing,
+power and IR figures rest on the macros' typical-only views and are
+estimates.

@@ -328,3 +328,12 @@ Runs
      - 0 router violations after the stage's sixth iteration; deck 0 judged markers; LVS pass
      - 7,773 (cells without macros)
      - ``clock_tree.rst``, ``signoff.rst``
+   * - ECO for the revised pin plan on the commit b39ea27 base
+     - GDS, views and the ECO's whole sign-off run (SIGNOFF OPEN, only the rate goal)
+     - +1.09 (SS)
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0 router violations; deck 0 judged markers; LVS pass
+     - 250 cells added, 0 resized, 0 moved
+     - ``eco.rst``

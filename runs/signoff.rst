@@ -595,3 +595,12 @@ latest macro 4.2 ps ahead of the register mean; SLVT 5.6%; lines in
 to 669 to a chain, ``build/flow/final.v``) and ``make reset-sim`` (2,698
 samples known over 96 clk cycles). These runs were made stage by stage on the
 build folder, not by one ``make signoff`` from a clean checkout.
+
+After these runs, ``signoff run signoff/teasel_cwe.toml -j 4 --release --out
+build/release_base`` on the same database (48.1 minutes, beside the
+revision's sign-off run) ended::
+
+    SIGNOFF FAIL teasel_cwe (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars admit no open item, so the rate goal fails there; every
+other check passes, ``record`` among them.

@@ -10,9 +10,9 @@ The picture (`make picture`, drawn from the final database of the commit 264f369
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit b39ea27 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, the `route_eco` stage, which mends the last misses on the extraction of the finished route, the `route_registers` stage, which gives the registers at the last setup misses their SLVT twin on the same footprint, and the `route_clock` stage, which balances the clock groups on the route's extraction) ends **SIGNOFF OPEN** with 27 checks passed and one item open in `signoff/pending`: the rate goal (4.010 cycles per operation against 4.0, with its cause after three RTL attempts). Among the passes: slack (setup +1.0 ps at SS, hold +1.7 ps at FF, every mode and corner), routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 25.6 ps, clock-pin slew 54.8 ps). The project's own checks pass on the same database: the clock figures (clk registers within 54.7 ps, every macro ahead of the register mean), the scan flush and the reset simulation (`runs/signoff.rst`, `runs/clock_tree.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 0 router violations) and its sign-off run ends SIGNOFF OPEN with 28 checks passed: `frozen` passes, the moved ports meet their revised budgets, setup (+1.1 ps) and hold (+2.4 ps) pass in every mode, and only the rate goal is open (`runs/eco.rst`). `signoff run --release` on the same databases fails on both configurations on the rate goal alone (28 and 29 checks passed). These runs were made stage by stage on the build folder; one `make signoff` from a clean checkout, which rebuilds everything, was not run.
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit b39ea27 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, the `route_eco` stage, which mends the last misses on the extraction of the finished route, the `route_registers` stage, which gives the registers at the last setup misses their SLVT twin on the same footprint, and the `route_clock` stage, which balances the clock groups on the route's extraction) ends **SIGNOFF OPEN** with 27 checks passed and one item open in `signoff/pending`: the rate goal (4.010 cycles per operation against 4.0, with its cause after three RTL attempts). Among the passes: slack (setup +1.0 ps at SS, hold +1.7 ps at FF, every mode and corner), routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 25.6 ps, clock-pin slew 54.8 ps). The project's own checks pass on the same database: the clock figures (clk registers within 54.7 ps, every macro ahead of the register mean), the scan flush and the reset simulation (`runs/signoff.rst`, `runs/clock_tree.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 0 router violations) and its sign-off run ends SIGNOFF OPEN with 28 checks passed: `frozen` passes, the moved ports meet their revised budgets, setup (+1.09 ps) and hold (+1.7 ps) pass in every mode, and only the rate goal is open (`runs/eco.rst`). `signoff run --release` on the base database fails on the rate goal alone (28 checks passed, `record` among them); the revision's release run is recorded in `runs/eco.rst`. These runs were made stage by stage on the build folder; one `make signoff` from a clean checkout, which rebuilds everything, was not run.
 
-**Release 1.0** is the commit whose message begins with "Release 1.0" (before the `route_eco` stage). It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run. The commits after it add the `route_eco` and `route_registers` stages and the figures above; they are not named a release (their release runs are recorded above).
+**Release 1.0** is the commit whose message begins with "Release 1.0" (before the `route_eco` stage). It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run. The commits after it add the `route_eco`, `route_registers` and `route_clock` stages and the figures above.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -34,17 +34,17 @@ The design is **not signed off**. The RTL, testbench, models and the whole flow 
 | slew | 250 ps (SDC) | no pin over at any corner, worst 248.2 ps at SS; capacitance and fanout pass (pass) | `signoff run`, commit b39ea27 flow |
 | scan shift, reset simulation, clock figures | every chain, no unknown control output, clk register spread 60 ps, macros ahead of the register mean | 16 chains of 330 to 669 flip-flops shift (pass); 2,698 samples known (pass); clk registers spread 54.7 ps, latest macro 4.2 ps ahead of the register mean (pass) | `make scan-flush`, `make reset-sim`, `make figures DB=build/flow/final.odb`, commit b39ea27 flow |
 
-Revised pin plan (ECO, `signoff/teasel_cwe_eco.toml`, on the commit 264f369 base):
+Revised pin plan (ECO, `signoff/teasel_cwe_eco.toml`, on the commit b39ea27 base):
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frozen base | logic, clock tree, outline and unmoved pins kept | 0 changes; 670 moved pins as listed | `signoff run`, ECO on the commit 264f369 base |
+| frozen base | logic, clock tree, outline and unmoved pins kept | 0 changes; 670 moved pins as listed | `signoff run`, ECO on the commit b39ea27 base |
 | cells changed | at most 1,500 | 250 (250 repeaters added, 0 resized, 0 moved) | as above |
-| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | met; output setup +18.2 ps at SS, input and output hold pass | as above |
-| core clock | 941 ps at SS, hold also at FF | setup +1.1 ps at SS in func and func_revised (pass, estimate); hold +2.4 ps at FF (pass) | as above |
+| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | met; output setup +16.9 ps at SS, input and output hold pass | as above |
+| core clock | 941 ps at SS, hold also at FF | setup +1.09 ps at SS in func and func_revised (pass, estimate); hold +1.7 ps at FF (pass) | as above |
 | slew, IR drop, power | 250 ps; 2% per rail; reported | no pin over (pass); 1.21%; 127.2 mW (estimates) | as above |
-| routing, DRC, LVS, clocks | clean; port registers within 47 ps; clock-pin slew 60 ps | pass; 31.6 ps; 54.8 ps | as above |
-| views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | commit 264f369 flow |
+| routing, DRC, LVS, clocks | clean; port registers within 47 ps; clock-pin slew 60 ps | pass; 23.7 ps; 54.8 ps | as above |
+| views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | commit b39ea27 flow |
 
 The macros have typical-only timing views, so every slack figure is an estimate.
 
