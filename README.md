@@ -6,7 +6,7 @@ The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) in an L-shaped out
 
 ![Routed design](runs/routed.png)
 
-The picture (`make picture`, drawn from the final database of the commit 264f369 flow; the commit b39ea27 flow changes three clock nets and no placement seen at this scale) shows the macros in amber, the logic cells in grey and the signal wiring up to M7: the old-image, payload and mask pairs stacked in the west region with their pins facing east, the corridor under them, the compare pair in the south-east corner, and the notch cut out at the north-east.
+The picture (`make picture`, drawn from the final database of the commit b39ea27 flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7: the old-image, payload and mask pairs stacked in the west region with their pins facing east, the corridor under them, the compare pair in the south-east corner, and the notch cut out at the north-east.
 
 ## Status
 
