@@ -378,6 +378,22 @@ The final stage's own report on the same extraction: setup +1.00 ps, hold
 +1.70 ps (flow corners SS and FF); the sign-off results are in
 ``signoff.rst``.
 
-What was not done: the five clones and the macro branch that kept some of
-their cells, and the early groups other than ``clkleaf_clk_52``, were not
-examined path by path; no hold cell was added for a clone that could not move.
+What was not done: the clone that gave one twin back (``u_input_gate``
+clone 23) and the early groups other than ``clkleaf_clk_52`` were not
+examined path by path, and no hold cell was added to let a clone move further.
+
+Tool weakness seen while writing the stage: in one trial session
+``sta::find_pin`` returned NULL for the clock pin of a clock-gate clone whose
+SLVT twin had been taken and given back by ``replace_cell``, while the
+instance's own pin list (``get_pins -of_objects``) still held the pin, and a
+fresh session found it by name. The stage's ``timer_pin`` therefore searches
+the pin list when the name is not found. A first trial with a 6 ps window
+guard, an 8 ps macro guard and no RVT step left five clones and
+``clkleaf_clk_73`` outside the window (their hold paths refused every move),
+and its detailed route was stopped by a time limit; it was not kept.
+
+``flow/route_clock.tcl`` repeats ``routed_shapes`` from
+``flow/route_registers.tcl`` and the reroute steps of ``flow/route_eco.tcl``:
+the shared file ``flow/route_common.tcl`` is an input of every routing stage,
+so moving them there rebuilds the design from its detailed route, which was
+left for a later rebuild.
