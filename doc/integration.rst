@@ -381,7 +381,14 @@ revisions, with small margins that rest on the macros' typical-only views
 path from ``_62715_`` to the old-image macro's ``addr_in[5]``; hold +1.7 ps
 at FF on both, on a scan-shift path inside the compare array
 (``input_data_q[357]`` to the scan input of ``input_data_q[358]``). The
-Liberty views carry these paths as they are.
+Liberty views carry these paths as they are. The hold margin at FF is less
+than the 4 to 6 ps by which flat timing at a top has read the hold inside an
+ASAP7 block worse than the block timed alone (the sign-off command's notes on
+closing, ASAP7): the top should time the block flat at FF, and the paths
+under 6 ps of hold are the first to mend if it misses. A scratch count on the
+final database of the commit b39ea27 flow (its extraction, the flow's SS and
+FF corners, ``scan_en`` left free) found 115 endpoints under 6 ps, 75 of them
+scan inputs; it is not a committed check.
 
 The revision's sign-off configuration is ``signoff/teasel_cwe_eco.toml``; its
 mode ``func_revised`` holds the 470 ps and 489 ps budgets, which the moved
