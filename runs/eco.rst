@@ -525,3 +525,11 @@ passes.
 Only the rate goal stays open on the revision, as on the base. The timing,
 power and IR figures rest on the macros' typical-only views and are
 estimates.
+
+After these records were committed, ``signoff run signoff/teasel_cwe_eco.toml
+-j 10 --release --out build/eco/release`` (21.3 minutes) ended::
+
+    SIGNOFF FAIL teasel_cwe_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+with ``bench_cycles_per_op`` (4.010 against 4.0) the only failing item and
+``record`` passing.

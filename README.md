@@ -10,9 +10,9 @@ The picture (`make picture`, drawn from the final database of the commit b39ea27
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit b39ea27 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, the `route_eco` stage, which mends the last misses on the extraction of the finished route, the `route_registers` stage, which gives the registers at the last setup misses their SLVT twin on the same footprint, and the `route_clock` stage, which balances the clock groups on the route's extraction) ends **SIGNOFF OPEN** with 27 checks passed and one item open in `signoff/pending`: the rate goal (4.010 cycles per operation against 4.0, with its cause after three RTL attempts). Among the passes: slack (setup +1.0 ps at SS, hold +1.7 ps at FF, every mode and corner), routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 25.6 ps, clock-pin slew 54.8 ps). The project's own checks pass on the same database: the clock figures (clk registers within 54.7 ps, every macro ahead of the register mean), the scan flush and the reset simulation (`runs/signoff.rst`, `runs/clock_tree.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 0 router violations) and its sign-off run ends SIGNOFF OPEN with 28 checks passed: `frozen` passes, the moved ports meet their revised budgets, setup (+1.09 ps) and hold (+1.7 ps) pass in every mode, and only the rate goal is open (`runs/eco.rst`). `signoff run --release` on the base database fails on the rate goal alone (28 checks passed, `record` among them); the revision's release run is recorded in `runs/eco.rst`. These runs were made stage by stage on the build folder; one `make signoff` from a clean checkout, which rebuilds everything, was not run.
+The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in place at full size, and RTL freeze is declared (see below). The latest whole sign-off run (commit b39ea27 flow: repair on the extracted route, a whole resistance-aware reroute that keeps the clock wires, a second repair round on that route's estimate, the `route_eco` stage, which mends the last misses on the extraction of the finished route, the `route_registers` stage, which gives the registers at the last setup misses their SLVT twin on the same footprint, and the `route_clock` stage, which balances the clock groups on the route's extraction) ends **SIGNOFF OPEN** with 27 checks passed and one item open in `signoff/pending`: the rate goal (4.010 cycles per operation against 4.0, with its cause after three RTL attempts). Among the passes: slack (setup +1.0 ps at SS, hold +1.7 ps at FF, every mode and corner), routing (0 opens, 0 shorts, 0 violations), DRC, LVS, electrical (no slew, capacitance or fanout violator), IR drop (1.21%), power and clocks (port registers within 25.6 ps, clock-pin slew 54.8 ps). The project's own checks pass on the same database: the clock figures (clk registers within 54.7 ps, every macro ahead of the register mean), the scan flush and the reset simulation (`runs/signoff.rst`, `runs/clock_tree.rst`). The revised pin plan (write channels on the east edge below the notch) is built by ECO on this base (`make eco`: 670 pins moved, 250 repeaters, 0 router violations) and its sign-off run ends SIGNOFF OPEN with 28 checks passed: `frozen` passes, the moved ports meet their revised budgets, setup (+1.09 ps) and hold (+1.7 ps) pass in every mode, and only the rate goal is open (`runs/eco.rst`). `signoff run --release` on the same databases fails on both configurations on the rate goal alone (28 and 29 checks passed, `record` among them). These runs were made stage by stage on the build folder; one `make signoff` from a clean checkout, which rebuilds everything, was not run.
 
-**Release 1.0** is the commit whose message begins with "Release 1.0" (before the `route_eco` stage). It is not signed off: `signoff run --release` fails on both configurations on slack, electrical and goals, the items above, and the revision's run also on its stale clocks row, since removed (`runs/signoff.rst`, `runs/eco.rst`). Its figures come from stage-by-stage runs of the committed flow (commit 6fcdca3 flow, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run. The commits after it add the `route_eco`, `route_registers` and `route_clock` stages and the figures above.
+**Release 1.1** is the commit whose message begins with "Release 1.1": the commit b39ea27 flow with the sign-off runs above. It is not signed off: `signoff run --release` fails on both configurations on the rate goal alone, the one item open above. Its figures come from stage-by-stage runs of the committed flow on the build folder (base, then the ECO); one `make signoff` from a clean checkout, which rebuilds everything, was not run. The earlier **Release 1.0** (the commit whose message begins with "Release 1.0", before the `route_eco` stage) failed its release runs on slack, electrical and goals (`runs/signoff.rst`, `runs/eco.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
