@@ -14,7 +14,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_eco route_registers route_clock final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_eco route_registers route_clock route_hold final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place
 
@@ -46,7 +46,8 @@ $(eval $(call inputs,route_repair,$(BUILD)/route.odb $(BUILD)/route.spef flow/ro
 $(eval $(call inputs,route_eco,$(BUILD)/route_repaired.odb $(BUILD)/route_repaired.spef flow/route_eco.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_registers,$(BUILD)/route_eco.odb $(BUILD)/route_eco.spef flow/route_registers.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_clock,$(BUILD)/route_registers.odb $(BUILD)/route_eco.spef flow/route_clock.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,final,$(BUILD)/route_clock.odb flow/final.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
+$(eval $(call inputs,route_hold,$(BUILD)/route_clock.odb $(BUILD)/route_clock.spef flow/route_hold.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,final,$(BUILD)/route_hold.odb flow/final.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
 
 # STAGES
 run_stage = start=$$(date +%s); \
@@ -121,6 +122,13 @@ $(BUILD)/route_clock.odb: $(BUILD)/route_clock.md5
 	@$(call run_stage,$(OPENROAD) flow/route_clock.tcl,route_clock)
 	@grep -E '^route_clock:|^(worst slack|tns)|Number of violations' $(LOGS)/route_clock.log | tail -n 20
 
+# The clock stage writes its extraction beside its database.
+$(BUILD)/route_clock.spef: $(BUILD)/route_clock.odb ;
+
+$(BUILD)/route_hold.odb: $(BUILD)/route_hold.md5
+	@$(call run_stage,$(OPENROAD) flow/route_hold.tcl,route_hold)
+	@grep -E '^route_hold:|^(worst slack|tns)|Number of violations' $(LOGS)/route_hold.log | tail -n 20
+
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	@$(call run_stage,$(OPENROAD) flow/final.tcl,final)
 	@grep -E '^(Design area|worst slack|tns)' $(LOGS)/final.log
@@ -189,6 +197,7 @@ route_repair: $(BUILD)/route_repaired.odb
 route_eco: $(BUILD)/route_eco.odb
 route_registers: $(BUILD)/route_registers.odb
 route_clock: $(BUILD)/route_clock.odb
+route_hold: $(BUILD)/route_hold.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -327,9 +327,10 @@ with the AXI and response ready signals high and no contention.
    * - B handshake to completion
      -
      - 1
-   * - set index read, then RELEASE decided, old image and tag read, entry free
+   * - set index read in the completion cycle, then RELEASE decided, old image
+       and tag read, entry free
      -
-     - 2
+     - 1
    * - ``req_ready`` registered, next header handshake
      - 1
      - 1
@@ -661,6 +662,85 @@ The 512-bit buses from the array channels to the compare engine are the longest
 wires. About 400 ps of wire, with the detours that a bus of this width takes
 around the inside corner, holds the compare engine within about 100 um of every
 array channel.
+
+Implementation flow
+-------------------
+
+The flow is one Tcl script a stage in ``flow/``, run by make. Each stage reads
+the database of the stage before and writes its own, and reruns only when the
+content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - work
+   * - ``synth``
+     - Yosys with ``read_slang``, mapped at SS with every flip-flop on
+       DFFHQN, so that each has a scan twin
+   * - ``floorplan``, ``pdn``
+     - the L outline, macros and pins by query, taps, the core grid up to M9
+       and the macro grids
+   * - ``scan``, ``global_place``, ``stitch``
+     - scan flip-flops swapped in by odb, global placement, and chains stitched
+       by location
+   * - ``place``
+     - port buffers, clock-gate clones, repair on placement estimates,
+       legalization
+   * - ``cts``, ``cts_repair``
+     - the leaf drivers, the tree over them, the balance pads (see Clocking),
+       then repair with the tree in and hold repair to 5 ps
+   * - ``global_route``
+     - global route, repair on its estimate, legalization and a new global route
+   * - ``detail_route``, ``route_extract``
+     - fill, detailed route with antenna repair, and the SPEF in a session of
+       its own
+   * - ``route_repair``
+     - repair of slew and setup on the extracted route, a delay cell on the pin
+       of each endpoint under 5 ps of hold where its setup slack covers the
+       cell, then a whole new resistance-aware route that keeps the clock
+       wires, a second repair on its estimate (hold to 10 ps) and its detailed
+       route
+   * - ``route_eco``
+     - the last misses mended on the extraction of the finished route, which the
+       timer reads as the sign-off command does: slow nets' drivers resized,
+       setup repaired by resizing alone, and a delay cell for each endpoint
+       under 4 ps of hold where the setup slack through it stays at 8 ps. Only
+       the changed cells move, and only their nets are routed again
+   * - ``route_registers``
+     - the registers at the ends of the paths under 8 ps of setup slack take
+       their SLVT twin, where their pins hold by at least 10 ps. The twin has
+       the same footprint, so no wire changes
+   * - ``route_clock``
+     - each clock group balanced on the extraction (see Clocking). A step is
+       kept only where setup keeps 0.5 ps and hold 1 ps, and the paths of a
+       group that loses delay buffers must keep 5 ps with every planned move
+       counted
+   * - ``route_hold``
+     - a delay cell for each endpoint under 8 ps of hold at FF, where the setup
+       slack through it stays at 15 ps, on the extraction of the balanced
+       clock. Only the new cells move, and only their nets are routed again
+   * - ``final``, ``gds``, ``views``
+     - the final database, DEF, netlist and SPEF, the GDS, and the hand-off
+       views, one session a corner
+
+The block keeps 6 ps of hold at every corner and mode, because a level that
+times the block flat reads hold inside a block on this kit a few ps worse than
+the block alone. The goal is kept in both sign-off configurations. The margin is
+given last, in ``route_hold``, because the clock stage before it moves groups by
+up to 12 ps with its twins and by about 45 ps where it removes delay buffers.
+Each delay cell goes on the pin of the endpoint's hold path with the most setup
+slack, so that it delays the short path where it runs apart from the critical
+ones. Nothing repairs setup after ``route_hold``, which is why its cells must
+leave 15 ps. A stage writes its database before it extracts, because
+``extract_parasitics`` drops the router's patches from the wires in memory.
+
+Detailed routing runs up to the router's stock 64 iterations at 12 threads.
+Kept wires with only the repaired nets rerouted leave thousands of router
+violations on this design, so the repair stage routes everything again, but the
+clock nets keep their wires, because rerouted clock branches come out tens of
+ps away from the timing that repair used.
 
 ECO for the revised pin plan
 ----------------------------

@@ -22,19 +22,9 @@ write_verilog $eco_build/final.v
 write_verilog -include_pwr_gnd $eco_build/final_pg.v
 
 # REPORTS
+extract_route $eco_build/eco_route.spef
 set ::clock_tree_built 1
 read_sdc constraints/teasel_cwe_func.sdc
-# Extracted and read back per corner as in the final stage; extract_parasitics alone leaves the
-# timer without parasitics.
-foreach {layer ohms} $via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_build/eco_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco_build/eco_route.spef
-}
 report_port_slack routed $eco_repair_ports
 report_design_area
 report_worst_slack -max

@@ -14,8 +14,8 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
-# Gate cloning and pin swapping stalled the first pass for over 20 minutes on this design, so
-# they are left out after the tree, and repair covers the worst share of the endpoints.
+# Gate cloning and pin swapping stall the first pass for over 20 minutes at this size, so they
+# are left out after the tree, and repair covers the worst share of the endpoints.
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
 # Hold repair may use the kit's delay cells, which the general list bars with the other weak

@@ -1,6 +1,7 @@
 source flow/settings.tcl
+source flow/route_common.tcl
 set_thread_count $threads
-read_db $build/route_clock.odb
+read_db $build/route_hold.odb
 read_libraries
 
 global_connect
@@ -13,20 +14,7 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 
 # EXTRACTION
-# The technology LEF gives the cuts no resistance, so they get the platform's figures first.
-# extract_parasitics leaves the timer without parasitics, which is why the SPEF is written and read
-# back, ahead of the SDC, whose port budgets follow the clock's mean arrival.
-foreach {layer ohms} $via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-# Each corner reads the SPEF: read once with several corners loaded, it has left fast-corner hold
-# about 6 ps off the sign-off command's (the command's notes on closing, ASAP7).
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/final.spef
-}
+extract_route $build/final.spef
 
 # REPORTS
 set ::clock_tree_built 1

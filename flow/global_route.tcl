@@ -25,11 +25,9 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
-# No hold repair here. On the global route's estimate the input m_axi_rdata[139] missed hold by
-# 100 ps, where it held by 5.5 ps on the placement estimate after the tree repair, with 1,375
-# endpoints in all; the extracted route of the last pass kept every port register within 38.7 ps
-# of the mean. Hold repair that may not break setup had not ended its first pass over those
-# endpoints after 30 minutes. Hold is repaired on the extracted route in the route repair stage.
+# No hold repair here. The global route's estimate reads hold misses of up to 100 ps on port
+# inputs that the extracted route does not have, and hold repair that may not break setup does not
+# finish at this size. Hold is repaired on the extracted route in the route repair stage.
 # The whole route is redone after legalization. On the first floorplan the incremental route
 # iterated on its overflow without end.
 detailed_placement

@@ -6,31 +6,28 @@ read_libraries
 set block [ord::get_db_block]
 
 # SETTINGS OF THIS STAGE
-# The clock tree's balance step (cts.tcl) measures on placement estimates. On the extraction of the
-# finished route, the clk registers of the commit 264f369 flow spread from 337.9 to 456.3 ps at SS
-# against the project's 60 ps (runs/clock_tree.rst): eight registers behind three leaf buffers whose
-# pads sit 40 um from their tree buffer arrive 435 to 456 ps, and about 30 clock-gate clones in the
-# compare array 396 to 405 ps; one compare macro arrives after the registers' mean. This stage
-# moves the late ones earlier on the route's own extraction:
+# The clock tree's balance step measures on placement estimates, which underrate the long pads
+# between some leaf buffers and their tree buffer and the clock-gate clones in the compare array.
+# This stage moves the late clock groups earlier on the route's own extraction:
 # 1. Each late group's driver (leaf buffer, clock-gate clone or macro clock buffer) and the delay
 #    buffers that feed it alone take their SLVT twin, driver first, until the group arrives in the
 #    window. Then the earliest groups take RVT twins the same way, so that the window's start moves
 #    up to the latest group's reach, and the late groups are stepped again against the new window.
-#    The twins have the same footprint, pins and obstructions (checked as in route_registers.tcl),
-#    so no wire changes and the extraction times every step exactly; steps that break the setup or
-#    hold floors below are given back, last first.
+#    A twin has the same footprint, pins and obstructions, so no wire changes and the extraction
+#    times every step exactly. Steps that break the setup or hold floors are given back, last first.
 # 2. A group still late after that loses delay buffers next to its driver, as many as its measured
-#    lateness needs; only the clock nets that join the remaining cells are routed again.
-# The window: a group's latest register may arrive at most register_skew_limit - window_guard after
-# the earliest register, the project's own clock figure (scripts/design_figures.tcl).
+#    lateness needs, and only the clock nets that join the remaining cells are routed again.
+# A group's latest register may arrive at most register_skew_limit - window_guard after the
+# earliest register, the project's own clock figure.
 set register_skew_limit 60.0
 set window_guard 3.0
 # A macro clock pin must arrive at least this much (ps) before the registers' mean.
 set macro_guard 4.0
-# Twins moved a clock-gate clone with its two delay buffers by about 12 ps on the commit 264f369
-# route; a group later than the window's end by more than this is left to step 2.
+# Twins move a group by about 12 ps at most. A group later than the window's end by more than this
+# is left to step 2.
 set twin_reach 15.0
 # Worst setup and hold slack (ps) that a step may leave, or the starting figure if that is lower.
+# Hold is mended after this stage, so its floor only keeps the step from a miss.
 set setup_floor 0.5
 set hold_floor 1.0
 # A removed delay buffer moves its group's registers earlier by its measured delay. Each path from
@@ -43,11 +40,6 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/teasel_cwe_func.sdc
 unset_case_analysis [get_ports $scan_enable_port]
-
-proc worst {delay} {
-    set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
-    return [get_property $path_end slack]
-}
 
 # Late arrival of the rising edge of clk at the slow corner (ps), as the own figures read it.
 proc arrival {pin} {
@@ -65,28 +57,6 @@ proc arrival {pin} {
     return $found
 }
 
-# The same footprint check as route_registers.tcl: size, pin boxes and routing obstructions.
-proc routed_shapes {master} {
-    set shapes {}
-    foreach mterm [$master getMTerms] {
-        set boxes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        lappend shapes [list [$mterm getName] [lsort $boxes]]
-    }
-    set obstructions {}
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-            lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return [list [$master getWidth] [$master getHeight] [lsort -index 0 $shapes] [lsort $obstructions]]
-}
-
 proc flavour_twin {master flavour} {
     set name [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] _ASAP7_75t_$flavour]
     set other [[ord::get_db] findMaster $name]
@@ -96,9 +66,9 @@ proc flavour_twin {master flavour} {
     return $name
 }
 
-# The timer's pin of an instance. In a run of this stage, sta::find_pin returned NULL for the clock
-# pin of a clock-gate clone whose twin had been taken and given back, while the instance's own pin
-# list still held it, so the list is searched when the name is not found.
+# The timer's pin of an instance. sta::find_pin can return NULL for the clock pin of a clock-gate
+# clone whose twin was taken and given back, while the instance's own pin list still holds it, so
+# the list is searched when the name is not found.
 proc timer_pin {inst_name port} {
     set pin [sta::find_pin $inst_name/$port]
     if {$pin ne "NULL"} {
@@ -364,6 +334,22 @@ proc moved_by {moved pin} {
     set name [instance_name [get_full_name $pin]]
     return [expr {[dict exists $moved $name] ? [dict get $moved $name] : 0.0}]
 }
+# The worst slack of the given paths with the group's advance and the other end's planned move
+# counted, and the group that owns that other end (side: endpoint or startpoint).
+proc moved_worst {path_ends side advance moved owner} {
+    set slack 1e30
+    set partner ""
+    foreach path_end $path_ends {
+        set pin [get_property $path_end $side]
+        set moved_slack [expr {[get_property $path_end slack] - $advance + [moved_by $moved $pin]}]
+        if {$moved_slack < $slack} {
+            set slack $moved_slack
+            set name [instance_name [get_full_name $pin]]
+            set partner [expr {[dict exists $owner $name] ? [dict get $owner $name] : ""}]
+        }
+    }
+    return [list $slack $partner]
+}
 # The worst slack, with every planned move counted, of the hold paths from the group's registers
 # and the setup paths into them.
 proc removal_slack {driver} {
@@ -375,7 +361,6 @@ proc removal_slack {driver} {
             dict set owner [instance_name [lindex $sink 1]] $name
         }
     }
-    set partner ""
     set advance [lindex [dict get $removals $driver] 1]
     set clock_pins {}
     set data_pins {}
@@ -390,25 +375,14 @@ proc removal_slack {driver} {
         }
     }
     set limit [expr {$advance + $removal_margin}]
-    set slack 1e30
-    foreach path_end [find_timing_paths -from $clock_pins -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
-        set end [get_property $path_end endpoint]
-        set moved_slack [expr {[get_property $path_end slack] - $advance + [moved_by $moved $end]}]
-        if {$moved_slack < $slack} {
-            set slack $moved_slack
-            set partner [expr {[dict exists $owner [instance_name [get_full_name $end]]] ? [dict get $owner [instance_name [get_full_name $end]]] : ""}]
-        }
-    }
-    foreach path_end [find_timing_paths -to $data_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
-        set start [get_property $path_end startpoint]
-        set moved_slack [expr {[get_property $path_end slack] - $advance + [moved_by $moved $start]}]
-        if {$moved_slack < $slack} {
-            set slack $moved_slack
-            set partner [expr {[dict exists $owner [instance_name [get_full_name $start]]] ? [dict get $owner [instance_name [get_full_name $start]]] : ""}]
-        }
-    }
-    return [list $slack $partner]
+    # Each search frees the path ends of the one before, so each is read at once.
+    set hold [moved_worst [find_timing_paths -from $clock_pins -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $limit] endpoint $advance $moved $owner]
+    set setup [moved_worst [find_timing_paths -to $data_pins -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $limit] startpoint $advance $moved $owner]
+    return [expr {[lindex $setup 0] < [lindex $hold 0] ? $setup : $hold}]
 }
+
 # A group whose worst path would fall under the margin moves its partner (the group at the path's
 # other end) one buffer further where that group is moving too and can; otherwise it keeps its
 # buffers. The plan is checked again after each change.
@@ -456,38 +430,14 @@ dict for {driver plan} $removals {
 }
 
 if {$removed} {
-    # REROUTE
-    # The nets that now reach the drivers lose their wires and are routed again; the global router
-    # takes only the nets without wires, so every other net keeps its detailed route.
-    destroy_wires $dirty
-    puts "route_clock: $removed delay buffers removed, [llength $dirty] clock nets routed again"
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-        -congestion_report_file $build/congestion_route_clock.rpt -verbose
-    filler_placement [fill_masters]
-    global_connect
-    check_placement -verbose
-    route_unrouted $block $build/route_clock_drc.rpt route_clock
-    check_antennas -report_file $build/route_clock_antennas.rpt
+    puts "route_clock: $removed delay buffers removed"
+    route_again $block $dirty route_clock
 }
 check_placement -verbose
 write_db $build/route_clock.odb
 
 # REPORTS
-# On wires extracted from the changed route, and the SDC read again after them, since the port
-# budgets follow the registers' mean arrival.
-foreach {layer ohms} $via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route_clock.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/route_clock.spef
-}
+extract_route $build/route_clock.spef
 read_sdc constraints/teasel_cwe_func.sdc
 unset_case_analysis [get_ports $scan_enable_port]
 measure

@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 
 # The parasitics of the detailed route, for the route repair stage, in a session of their own:
 # extract_parasitics drops the router's patches from the wires in memory, and the repair stage
-# keeps most of those wires. Run in the repair stage itself, it left 1,841 nets open at the pins
-# (DRT "pin not visited", checkConnectivity break) once the touched nets were routed again.
+# keeps most of those wires. Run in the repair stage itself, it leaves nets open at the pins (DRT
+# "pin not visited") once the touched nets are routed again.
 
 # A parasitic node of a net named like an instance (clkleaf_clk_59:68) reads as a pin of that
 # instance, and the reader drops it (STA-1652). The tree stage names no net so; one that is stops

@@ -8,13 +8,10 @@ set block [ord::get_db_block]
 # SETTINGS OF THIS STAGE
 # The registers at the ends of the last setup misses take their SLVT twin, which has the same size,
 # pins and routing-layer obstructions as the LVT flip-flop (the library's flavours differ in their
-# threshold layers alone), so no cell moves and every wire, the clock's too, stays as routed: the
-# route_eco stage's extraction times the changed database exactly. On the commit a0bb050 flow the
-# route_eco stage's extraction read setup -1.04 ps at SS on u_entry_ctrl.freed_count_q[0]; in a
-# scratch session on that database and extraction its twin read +2.23 ps there (library setup time
-# 22.33 -> 16.96 ps) and the launching register's twin (u_compare.merge_difference_q[53]) +2.0 ps.
-# The route_eco stage resizes only combinational cells, since the nets of a resized cell are routed
-# again and its figure then moves (+6.28 ps before that route, -1.04 ps after it).
+# threshold layers alone), so no cell moves and every wire, the clock's too, stays as routed. The
+# route_eco stage's extraction then times the changed database exactly. The route_eco stage
+# resizes only combinational cells, because the nets of a resized cell are routed again and its
+# figure then moves.
 # Endpoints under this setup slack (ps) have their registers considered.
 set twin_setup_margin 8
 # A register takes its twin only where the hold slack at each of its data pins is at least this
@@ -28,36 +25,8 @@ set ::clock_tree_built 1
 read_sdc constraints/teasel_cwe_func.sdc
 unset_case_analysis [get_ports $scan_enable_port]
 
-proc worst {delay} {
-    set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
-    return [get_property $path_end slack]
-}
-
 proc register {inst} {
     return [expr {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]}]
-}
-
-# The shapes that the route connects to or keeps clear of: the size, each pin's boxes and the
-# obstructions on routing and cut layers, in the master's own coordinates.
-proc routed_shapes {master} {
-    set shapes {}
-    foreach mterm [$master getMTerms] {
-        set boxes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        lappend shapes [list [$mterm getName] [lsort $boxes]]
-    }
-    set obstructions {}
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-            lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return [list [$master getWidth] [$master getHeight] [lsort -index 0 $shapes] [lsort $obstructions]]
 }
 
 # The SLVT twin of a master on the same footprint, or "".
@@ -76,11 +45,11 @@ proc twin {master} {
 puts "route_registers: extraction of the route_eco stage: setup [format %.2f [worst max]] ps, hold [format %.2f [worst min]] ps"
 
 # CHOICE
-# Everything is read before the first change: a path search frees the path ends of the one before,
-# and in a trial of the route_eco stage the timer's path search stopped on an assertion
-# (sta::Path::prevArc) after registers had changed master by replace_cell in the session. So the
-# registers are chosen on the route_eco stage's timing alone and the changed database is timed
-# again only after the SPEF is read anew, which times every net again.
+# Everything is read before the first change. A path search frees the path ends of the one before,
+# and the timer's path search can stop on an assertion (sta::Path::prevArc) after registers have
+# changed master by replace_cell in the session. So the registers are chosen on the route_eco
+# stage's timing alone, and the changed database is timed again only after the SPEF is read anew,
+# which times every net again.
 set candidates [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $twin_setup_margin] {
     set slack [get_property $path_end slack]

@@ -6,13 +6,10 @@ read_libraries
 set block [ord::get_db_block]
 
 # SETTINGS OF THIS STAGE
-# The second repair round works on the estimate of the new global route. In the commit c70c48a
-# pass, repair on the extracted route left setup at -121.4 ps and hold at +2.9 ps, but the
-# extraction of the new route read -289.0 ps, hold -9.0 ps and 282 slew pins at SS: the nets that
-# repair had made carried no parasitics, since the route's SPEF does not know them, so the timer
-# saw them without wires. The new route's own estimate saw -220.8 ps, -17.0 ps hold and most of
-# the slew pins (runs/routing.rst). The margins cover what that estimate still missed against
-# the extraction of the same route: slew and capacitance 15% of the limit, hold 10 ps.
+# The second repair round works on the estimate of the new global route. Repair on the extracted
+# route alone leaves the nets that it makes without parasitics, since the route's SPEF does not
+# know them, so the timer sees them without wires and the new route reads far worse. The margins
+# cover what the new route's estimate still misses against the extraction of the same route.
 set reroute_slew_margin 15
 set reroute_cap_margin 15
 set reroute_hold_margin 10
@@ -34,15 +31,6 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # STATE BEFORE REPAIR
-# Each cell's master and place, so that the cells that repair adds or resizes can be found.
-proc cell_state {block} {
-    set state [dict create]
-    foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $state
-}
-
 remove_fillers
 set cells_before [cell_state $block]
 
@@ -54,11 +42,9 @@ foreach {layer adjustment} $route_adjustments {
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tree_tns_share -max_passes $tree_repair_passes \
     -skip_gate_cloning -skip_pin_swap -verbose
-# Hold is repaired by delay cells on the endpoints' own pins alone (below). The tool's hold repair,
-# with leave to break setup, put four delay cells (about 180 ps) on the stem of
-# merge_difference_q[33], which a setup-critical path shares with a hold-critical load (commit
-# 3668448 pass, -349.7 ps at SS); without that leave, it had not ended its first pass over 1,375
-# endpoints after 30 minutes at the global route stage.
+# Hold is repaired by delay cells on the endpoints' own pins alone (below). The tool's hold repair
+# puts delay cells on stems that setup-critical paths share with hold-critical loads when it may
+# break setup, and without that leave it does not finish at this size.
 
 # LOAD-PIN DELAY CELLS
 # Each endpoint that misses hold gets a delay cell on its own pin, which delays that endpoint
@@ -93,9 +79,7 @@ proc load_pin_delay_cells {margin label} {
                 incr skipped
                 continue
             }
-            # At the pin itself: a macro's origin lies at its corner, up to 75 um from its pins, and
-            # 45 delay cells aimed there in the commit 733c699 pass were legalized 50 to 75 um from
-            # their macro pins (runs/routing.rst).
+            # At the pin itself, since a macro's origin lies at its corner, up to 75 um from its pins.
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
             insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name holdpin_${hold_pin_count}_ -net_name holdpin_${hold_pin_count}_net_
@@ -111,64 +95,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# LEGALIZATION
-# Only the new and resized cells may move.
-proc legalize_changed {block cells_before} {
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} {
-            lappend changed $inst
-        } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
-    return $changed
-}
-
-# How far legalization took each delay cell from the pin that it serves.
-proc report_delay_cell_distance {block dbu} {
-    set far 0
-    set farthest 0.0
-    foreach inst [$block getInsts] {
-        if {![string match holdpin_* [$inst getName]]} continue
-        lassign [$inst getLocation] cx cy
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[$iterm getInst] eq $inst} continue
-            lassign [$iterm getAvgXY] found px py
-            set distance [expr {(abs($px - $cx) + abs($py - $cy)) / double($dbu)}]
-            set farthest [expr {max($farthest, $distance)}]
-            if {$distance > 10} {
-                incr far
-            }
-        }
-    }
-    puts "route_repair: delay cells over 10 um from their pin: $far, farthest [format %.1f $farthest] um"
-}
-
 set changed [legalize_changed $block $cells_before]
-report_delay_cell_distance $block $dbu
+report_delay_cell_distance $block holdpin_* route_repair
 
 # REROUTE
 # Every signal wire off the clock tree is removed and the design is routed again from a new global
-# route. Kept wires with only the touched nets rerouted (commit 3298c57 and the route_extract
-# stage) left 5,512 violations that the router did not reduce after its fourth iteration (3,143
-# shorts, many against VDD, and 1,616 end-of-line keep-outs); with the incremental global route of
-# an earlier pass, new pins lay outside the guides (runs/routing.rst). A whole new route gives
-# guides that agree with the legalized cells, at the cost of a whole detailed route.
-# The clock nets keep their wires, which repair leaves alone: rerouted with the rest in the commit
-# 733c699 pass, the branch of clknet_2_0_0_clk to clkbuf_leaf_38_clk took 55 ps more at SS for
-# the same capacitance, and the registers under some leaves arrived up to 66 ps later than in the
-# extraction that repair had worked from (runs/routing.rst).
+# route. Kept wires with only the touched nets rerouted leave thousands of shorts and end-of-line
+# violations that the router does not clear, and new pins fall outside the old guides. The clock
+# nets keep their wires, which repair leaves alone: rerouted, some branches come out tens of ps
+# slower for the same capacitance, away from the extraction that repair worked from.
 set destroyed 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
@@ -178,10 +113,8 @@ foreach net [$block getNets] {
 }
 puts "route_repair: [llength $changed] cells added or resized, $destroyed nets unrouted"
 pin_access
-# Resistance-aware: the critical nets (the router's stock 10% with the worst slack, named here)
-# go to the layers of lower resistance. On the placement of the commit c70c48a pass this took the
-# new route's estimate from -220.8 ps (576 endpoints) to -29.3 ps (6 endpoints) at no overflow,
-# with 2% less wire (runs/routing.rst).
+# Resistance-aware, so that the critical nets (the router's stock 10% with the worst slack, named
+# here) go to the layers of lower resistance.
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
     -critical_nets_percentage 10 -resistance_aware \
     -congestion_report_file $build/congestion_route_repair.rpt -verbose
@@ -205,7 +138,7 @@ load_pin_delay_cells $reroute_hold_margin "global route"
 set changed_again [legalize_changed $block $cells_before]
 global_route -end_incremental -critical_nets_percentage 10 -resistance_aware \
     -congestion_report_file $build/congestion_route_repair2.rpt
-report_delay_cell_distance $block $dbu
+report_delay_cell_distance $block holdpin_* route_repair
 estimate_parasitics -global_routing
 puts "route_repair: [llength $changed_again] cells added or resized on the new global route"
 report_worst_slack -max
@@ -225,17 +158,9 @@ check_antennas -report_file $build/antennas.rpt
 write_db $build/route_repaired.odb
 
 # REPORTS
-# On wires extracted from the new route, as in the final stage, once the database is written.
-foreach {layer ohms} $via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route_repaired.spef
-# Each corner reads the SPEF, as in the final stage.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/route_repaired.spef
-}
+extract_route $build/route_repaired.spef
+read_sdc constraints/teasel_cwe_func.sdc
+unset_case_analysis [get_ports $scan_enable_port]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

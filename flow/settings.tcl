@@ -5,7 +5,8 @@ set threads 8
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-# The first threshold flavour gives the flip-flops and the clock buffers.
+# Threshold flavours that every stage reads. Synthesis and the tree builder use the masters named
+# in these settings, and the routed stages may swap a cell for its twin of another flavour.
 set vt_flavours {L R SL}
 set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64}
 
@@ -124,7 +125,7 @@ set m9_width 1.6
 set m9_pitch 10.8
 
 # Macro straps on M5 by master: width and pitch. The narrower the macro for its current, the
-# closer its straps (runs/power_grid.rst).
+# closer its straps.
 set macro_straps {
     fakeram7_64x256   {0.408 5.4}
     fakeram_256x64    {0.408 3.6}
@@ -149,10 +150,9 @@ set tns_share 100
 # CLOCK PLAN
 # Macro clock pins, the macros' lead over the registers' mean arrival, and the clock-gate clones
 # with the lead that their clocks take over the registers'. Each clone and each leaf buffer drives
-# at most gate_group_size registers within a box of gate_group_span um of half perimeter: bounded by
-# count alone, the clones of the commit 3668448 pass spanned up to 123 um and their nets reached
-# 152 ps of slew against 60 (runs/clock_tree.rst). The span is the tree builder's own cluster
-# diameter below.
+# at most gate_group_size registers within a box of gate_group_span um of half perimeter, since
+# clones bounded by count alone span over 100 um and their nets break the clock slew limit. The
+# span is the tree builder's own cluster diameter below.
 set macro_clock_pin_names {clk wclk rclk}
 set macro_lead 40
 set gate_group_size 24
@@ -186,8 +186,8 @@ set hold_pin_rounds 3
 # ROUTING
 # Cut resistance in ohms for extraction: the platform's setRC.tcl figures, with V9 as V8.
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-# With these reserves the first route of the committed floorplan leaves about 5,300 overflowed
-# edges at the macro pin edges, and 18 extra iterations clear them (runs/routing.rst).
+# With these reserves the first global route overflows at the macro pin edges, and the extra
+# iterations clear it.
 set route_congestion_iterations 40
 
 # DETAILED ROUTE

@@ -75,6 +75,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
+# HOLD MARGIN
+# Flat timing at the integrating level reads hold inside a block of this kit a few ps worse than
+# the block timed alone, so every corner and mode keeps 6 ps of hold.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # COVERAGE
 [[coverage.exclude]]
 module = "cwe_ingress"

@@ -140,10 +140,12 @@ output_ns = [0.0, 1.25]
 
 # FROZEN
 # The ECO starts from the routed base. The write-channel ports move to the east edge, and their
-# repeaters and the resized port-path cells are the changed cells.
+# repeaters and the resized port-path cells are the changed cells. Every unchanged cell is locked
+# while the new ones are legalized, so no start cell moves and the macros stay where the floorplan
+# put them.
 [frozen]
 start = "build/flow/final.odb"
-keep = ["ports", "logic", "clock_tree", "pins", "outline"]
+keep = ["ports", "logic", "clock_tree", "pins", "outline", "placement"]
 except = ["m_axi_aw*", "m_axi_w*", "m_axi_b*"]
 reason = "the revised pin plan moves the AXI write channels (AW, W, B) to the east edge below the notch"
 
@@ -151,6 +153,13 @@ reason = "the revised pin plan moves the AXI write channels (AW, W, B) to the ea
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
 max = 1500
+
+# HOLD MARGIN
+# Flat timing at the integrating level reads hold inside a block of this kit a few ps worse than
+# the block timed alone, so every corner and mode keeps 6 ps of hold.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
 
 # COVERAGE
 [[coverage.exclude]]
