@@ -183,19 +183,19 @@ Later runs will replace them.
      - insertion delay at SS
      - run
    * - ``clk`` registers (10,025 pins)
-     - 341.4 to 396.1 ps, mean 368.9 ps, spread 54.7 ps
+     - 341.6 to 395.4 ps, mean 368.9 ps, spread 53.8 ps
      - ``make figures DB=build/flow/final.odb`` on the pass of the commit
-       b39ea27 flow, extracted (run record Sign-off, the run of that flow)
+       464dcf3 flow, extracted (run record Sign-off, section Hold margin)
    * - ``clk`` macros (15 pins)
-     - 303.5 to 364.8 ps, mean 329.4 ps (39.5 ps ahead of the registers'
-       mean, the latest pin 4.2 ps ahead of it)
+     - 303.5 to 364.0 ps, mean 329.3 ps (39.6 ps ahead of the registers'
+       mean, the latest pin 4.9 ps ahead of it)
      - as above
    * - ``clk`` port registers
-     - within 25.6 ps of their mean at SS (mean 344.5 ps by the sign-off
-       command's own measure), 27.5 ps at TT, 28.5 ps at FF
+     - within 24.9 ps of their mean at SS (mean 344.5 ps by the sign-off
+       command's own measure), 27.1 ps at TT, 28.1 ps at FF
      - ``signoff run signoff/teasel_cwe.toml`` on the same database
    * - ``hclk`` registers (332 pins)
-     - 133.0 to 146.7 ps, mean 141.0 ps
+     - 132.9 to 146.7 ps, mean 141.0 ps
      - ``make figures DB=build/flow/final.odb``, as for ``clk``
 
 Insertion at the fast corner is not recorded apart from the port registers'
@@ -212,8 +212,8 @@ The top's tree must allow for these points.
 * The Liberty views are written with the tree propagated, so their arcs from
   the clock pins already contain the insertion delay.
 * The specification allows the block's port registers 47 ps (5% of the period)
-  around their mean. On the run above they stay within 28.5 ps at every
-  corner, and all ``clk`` registers within 54.7 ps at SS, inside the
+  around their mean. On the run above they stay within 28.1 ps at every
+  corner, and all ``clk`` registers within 53.8 ps at SS, inside the
   project's own 60 ps figure.
 
 Resets
@@ -272,7 +272,7 @@ Scan
 The block has 16 mux-D scan chains, stitched by location after global placement.
 Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain. On the
-pass of the commit b39ea27 flow the chains hold 10,353 flip-flops, 330 to 669
+pass of the commit 464dcf3 flow the chains hold 10,353 flip-flops, 330 to 669
 to a chain (``make scan-flush`` on its ``final.v``). The stitch stage writes the order
 of each chain to ``build/flow/scan_chains.txt``.
 
@@ -305,7 +305,7 @@ VDD and VSS. That is the block's share, measured from its M9 pins. The drop in
 the top's grid down to those pins adds to it, so the chip's budget must hold the
 top's drop in addition to the block's 12.6 mV.
 
-On the pass of the commit b39ea27 flow the drop was 1.09% on VSS and 1.21% on
+On the pass of the commit 464dcf3 flow the drop was 1.09% on VSS and 1.21% on
 VDD (7.65 mV, at ``u_meta_enables``), against the 2%. The power was 127.0 mW
 at SS, about 202 mA at 0.63 V, with the workload run's activity and the macro
 powers of the specification (``signoff run signoff/teasel_cwe.toml``, an
@@ -373,22 +373,20 @@ These are not measured yet:
 * a capture mode: no capture SDC and no test patterns exist
 
 This is measured and still misses the specification, on both revisions (the
-run records Sign-off and ECO for the revised pin plan, commit b39ea27 flow):
+run records Sign-off, section Hold margin, and ECO for the revised pin plan):
 the rate at the round-trip bound (4.010 cycles per operation against 4.0).
-Setup, hold, slew, capacitance and fanout pass at every corner on both
-revisions, with small margins that rest on the macros' typical-only views
-(estimates): setup +1.0 ps at SS on the base (+1.09 ps after the ECO), on the
-path from ``_62715_`` to the old-image macro's ``addr_in[5]``; hold +1.7 ps
-at FF on both, on a scan-shift path inside the compare array
-(``input_data_q[357]`` to the scan input of ``input_data_q[358]``). The
-Liberty views carry these paths as they are. The hold margin at FF is less
-than the 4 to 6 ps by which flat timing at a top has read the hold inside an
-ASAP7 block worse than the block timed alone (the sign-off command's notes on
-closing, ASAP7): the top should time the block flat at FF, and the paths
-under 6 ps of hold are the first to mend if it misses. A scratch count on the
-final database of the commit b39ea27 flow (its extraction, the flow's SS and
-FF corners, ``scan_en`` left free) found 115 endpoints under 6 ps, 75 of them
-scan inputs; it is not a committed check.
+Setup, hold, slew, capacitance and fanout pass at every corner, with margins
+that rest on the macros' typical-only views (estimates): setup +7.19 ps at SS
+on the base.
+
+Hold keeps at least 6 ps at every corner and mode, a goal of both sign-off
+configurations, because flat timing at a top has read the hold inside an ASAP7
+block 4 to 6 ps worse than the block timed alone (the sign-off command's notes
+on closing, ASAP7). The base holds +7.42 ps at FF, +13.77 ps at TT and
++22.69 ps at SS. The ``route_hold`` stage gives the margin after the clock
+balance, with a delay cell on each endpoint under 8 ps at FF. The top should
+still time the block flat at FF, and the Liberty views carry the paths as they
+are.
 
 The revision's sign-off configuration is ``signoff/teasel_cwe_eco.toml``; its
 mode ``func_revised`` holds the 470 ps and 489 ps budgets, which the moved

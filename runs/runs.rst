@@ -337,3 +337,21 @@ Runs
      - 0 router violations; deck 0 judged markers; LVS pass
      - 250 cells added, 0 resized, 0 moved
      - ``eco.rst``
+   * - rate attempt 4, a compare start from ``m_axi_rid`` (not taken, separate checkout)
+     - detailed placement
+     - -356.1
+     - -285,284
+     - -14.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 21,979
+     - ``rate.rst``
+   * - first hold-margin trial: route_eco mends hold to 10 ps (not committed)
+     - route_clock, stopped
+     - -13.6 (SS, after route_eco's reroute of 2,228 nets)
+     - -25
+     - +9.2 (FF)
+     - 0
+     - 0 router violations in route_eco
+     - 1,097 delay cells added
+     - ``signoff.rst``

@@ -12,19 +12,19 @@ teasel_cwe,bench_round_trips_beyond_bound,3
 teasel_cwe,bench_same_line_interval,50
 teasel_cwe,bench_same_line_round_trip_cycles,45
 teasel_cwe,bench_same_line_turnaround_cycles,5
-teasel_cwe,cell_area_um2,7773.4
+teasel_cwe,cell_area_um2,7793.49
 teasel_cwe,core_area_um2,45163
 teasel_cwe,die_area_um2,47057.2
 teasel_cwe,excepted_endpoints,1056
 teasel_cwe,exceptions,16
-teasel_cwe,hold_slack_ns,0.001699
+teasel_cwe,hold_slack_ns,0.007416
 teasel_cwe,max_delays_ns,10.941
 teasel_cwe,period_ns,0.941
-teasel_cwe,power_mw,126.963
-teasel_cwe,setup_slack_ns,0.000999
+teasel_cwe,power_mw,126.979
+teasel_cwe,setup_slack_ns,0.007186
 teasel_cwe,synth_cells,40516
 teasel_cwe,timed_endpoints,49498
-teasel_cwe,wire_length_um,847548
+teasel_cwe,wire_length_um,847915
 teasel_cwe_eco,bench_cycles,6918
 teasel_cwe_eco,bench_cycles_per_op,4.01
 teasel_cwe_eco,bench_cycles_per_op_at_bound,4.114

@@ -604,3 +604,121 @@ revision's sign-off run) ended::
 
 The release bars admit no open item, so the rate goal fails there; every
 other check passes, ``record`` among them.
+
+Hold margin, commit 464dcf3 flow
+--------------------------------
+
+The integrating level times the block flat, and on this kit that reads hold
+inside a block 4 to 6 ps worse than the block timed alone (the sign-off
+command's notes on closing, ASAP7). The pass of the commit b39ea27 flow held
++1.7 ps at FF, with 115 endpoints under 6 ps, so both configurations now carry
+a goal of 6 ps (``hold_slack_ns``) and the flow gives that margin.
+
+First trial. ``route_eco`` mended hold to 10 ps instead of 4 ps, and
+``route_clock`` kept its steps above 6.5 ps of hold. ``route_eco`` put in 1,097
+delay cells and held 10.0 ps before its route, but the extraction of the route
+of its 2,228 nets read setup -13.59 ps at SS::
+
+    u_response.u_old_low.u_macro/addr_in[3]   -13.59 (VIOLATED)
+    u_response.u_old_low.u_macro/addr_in[2]    -5.88 (VIOLATED)
+    u_entry_ctrl.freed_count_q[0]_reg/D         -5.12 (VIOLATED)
+
+Two delay cells sat on the old-image address path after the point where the
+short path from ``u_response.old_entry_q[3]`` joins the long one from
+``_62715_``: the stage tried the pins of the hold path nearest the endpoint
+first. ``route_clock`` then kept the delay buffers of ``clkleaf_clk_74``,
+because a path to or from its registers would have kept -0.84 ps, so the clk
+registers would have spread over about 90 ps. The trial was stopped.
+
+Second trial. The stage wrote its database after a new extraction, in order to
+repair setup on it. ``route_clock``'s detailed route then found every net open
+at its pins (1,512 ``checkConnectivity break`` errors), because
+``extract_parasitics`` drops the router's patches from the wires in memory, and
+the database carried the wires without them. Every stage now writes its
+database before it extracts.
+
+The committed flow gives the margin last. ``route_eco`` and ``route_clock``
+keep their earlier margins (4 ps, and floors of 1 ps and 5 ps), and the new
+``route_hold`` stage mends every endpoint under 8 ps at FF on the extraction
+of the balanced clock. Both repair stages now try the pins of an endpoint's
+hold path in order of their setup slack, and ``route_hold`` keeps 15 ps of
+setup through each cell, since no stage repairs setup after it. Stage by stage
+on the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result on the stage's extraction
+   * - ``route_eco``
+     - 1,887
+     - 150 delay cells, 103 of them ahead of their endpoint; setup -1.18 ps,
+       hold +3.68 ps
+   * - ``route_registers``
+     - 143
+     - 4 registers take their SLVT twin; setup +6.33 ps
+   * - ``route_clock``
+     - 1,521
+     - clk registers 341.4 to 396.0 ps (54.7 ps), latest macro 364.7 ps;
+       setup +7.51 ps, hold +1.63 ps
+   * - ``route_hold``
+     - 1,573
+     - 345 delay cells (68 ahead of their endpoint, none over 4.7 um from
+       its pin), 688 nets routed again; setup +7.50 ps, hold +7.42 ps
+
+``make views`` then wrote the final database, GDS and views, and ``signoff run
+signoff/teasel_cwe.toml -j 6 --record`` (31.2 minutes, beside the ECO's
+stages) ended::
+
+    SIGNOFF OPEN teasel_cwe (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit b39ea27 flow
+     - commit 464dcf3 flow
+   * - setup at SS, TT, FF (ps)
+     - +1.0, +98.3, +146.0
+     - +7.19, +98.40, +146.61
+   * - hold at FF, TT, SS (ps), both modes
+     - +1.7, +7.8, +15.1
+     - +7.42, +13.77, +22.69
+   * - goal ``hold_slack_ns`` (at least 6 ps)
+     - not set
+     - pass
+   * - port registers of clk, SS, TT, FF (ps, limit 47.05)
+     - 25.6, 27.5, 28.5
+     - 24.9, 27.1, 28.1
+   * - clock-pin slew at TT (ps, limit 60)
+     - 54.8
+     - 54.9
+   * - IR drop, VDD; power at SS (estimates)
+     - 1.21%; 127.0 mW
+     - 1.21%; 127.0 mW
+   * - cell area without macros (um²)
+     - 7,773
+     - 7,793
+   * - standard cells, taps and fill not counted
+     - 51,996
+     - 52,340
+   * - routing, DRC, LVS
+     - pass
+     - pass (0 of 55,774 nets open, 0 shorts, 0 router violations)
+
+Setup rose as well, since ``route_eco``'s delay cells now sit where the short
+paths run apart from the critical ones (the old-image address paths no longer
+carry one). The timing, power and IR figures rest on the macros' typical-only
+views and are estimates. The project's own checks on the same database pass:
+``make figures DB=build/flow/final.odb`` (clk registers 341.6 to 395.4 ps,
+spread 53.8 ps; latest macro 4.9 ps ahead of the register mean; SLVT 5.5%,
+2,889 of 52,340 cells; utilization of the L core 59.0%), ``make scan-flush``
+(16 chains, 10,353 flip-flops) and ``make reset-sim`` (2,698 samples known).
+The run replaced the base's rows of ``runs/signoff.csv`` (hold, setup, cell
+area, wire length, power). These runs were made stage by stage on the build
+folder: ``route_eco`` onward ran from the repaired route of the commit b39ea27
+flow, whose earlier stages differ from this flow's in comments, in shared
+procedures and in one detail of legalization (``route_repair`` now unlocks only
+the cells that it locked). One ``make signoff`` from a clean checkout of this flow has
+not been run, and no release was made from it.
