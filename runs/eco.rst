@@ -533,3 +533,59 @@ After these records were committed, ``signoff run signoff/teasel_cwe_eco.toml
 
 with ``bench_cycles_per_op`` (4.010 against 4.0) the only failing item and
 ``record`` passing.
+
+ECO on the base of the commit 464dcf3 flow
+------------------------------------------
+
+The base now holds +7.42 ps at FF after its ``route_hold`` stage, and the
+revision's configuration keeps the 6 ps hold goal and ``placement`` under
+``[frozen]``. ``eco/eco_route.tcl`` now reads the SDC after the SPEF, so its own
+report agrees with the sign-off run. ``make eco-views`` (54.1 minutes, beside
+the base's sign-off run) moved the 670 pins, added 250 repeaters, resized and
+moved none, and routed with 0 violations; its own report read setup +7.47 ps
+and hold +5.54 ps, and ``make check-floorplan-eco`` passed. ``signoff run
+signoff/teasel_cwe_eco.toml -j 6 --record`` (39.4 minutes) ended::
+
+    SIGNOFF FAIL teasel_cwe_eco (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+        fail hold_slack_ns: 0.005542 (at least 0.006)
+        fail bench_cycles_per_op: 4.01 (at most 4) [open: ...]
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - revision
+   * - setup at SS, TT, FF (ps)
+     - +7.19, +98.40, +146.61
+     - +5.50 (``req_valid`` to ``u_cdc.applied_attributes[21]``), +98.76,
+       +146.16
+   * - hold at FF, TT, SS (ps)
+     - +7.42, +13.77, +22.69
+     - +5.54, +13.60, +22.69
+   * - output setup in ``func_revised`` at SS
+     - (not a mode of the base)
+     - +25.6 ps (``m_axi_bready``)
+   * - frozen; cells changed
+     - (not checked on the base)
+     - ports, logic, clock tree, pins, outline and placement: 0 changes
+       outside the listed 670 pins; 250 added, 0 resized, 0 moved, 0 removed
+       (limit 1,500); 944 nets routed again
+   * - clocks
+     - port registers within 24.9 ps, clock-pin slew 54.9 ps
+     - 23.6 ps, 54.9 ps
+   * - IR drop, power (estimates)
+     - 1.21%, 127.0 mW
+     - 1.21%, 127.2 mW
+   * - routing, DRC, LVS
+     - pass
+     - pass (0 of 56,024 nets open)
+
+The hold goal fails on the revision: the ECO's route took the scan path from
+``u_entry_ctrl.completion_memory[3][6]`` to the scan input of
+``completion_memory[35][6]`` to +5.54 ps at FF, where the base holds at least
++7.42 ps. The ECO mends setup on its port cones but has no hold step, so the
+item is listed in ``signoff/pending`` until it gets one (a delay cell on each
+endpoint under the base's 8 ps target, after its route, as the base's
+``route_hold`` does). The rate goal stays open as on the base. No release run
+was made.

@@ -355,3 +355,21 @@ Runs
      - 0 router violations in route_eco
      - 1,097 delay cells added
      - ``signoff.rst``
+   * - pass of the commit 464dcf3 flow: route_hold (hold to 8 ps after the clock balance), stage by stage from the repaired route
+     - GDS, views and a whole sign-off run (SIGNOFF OPEN, only the rate goal); own figures pass
+     - +7.19 (SS)
+     - 0
+     - +7.42 (FF)
+     - 0 (688 nets rerouted by route_hold)
+     - 0 router violations; deck 0 judged markers; LVS pass
+     - 7,793 (cells without macros)
+     - ``signoff.rst``
+   * - ECO for the revised pin plan on the commit 464dcf3 base
+     - GDS, views and the ECO's whole sign-off run (SIGNOFF FAIL on the rate goal and on the 6 ps hold goal)
+     - +5.50 (SS)
+     - 0
+     - +5.54 (FF)
+     - 0
+     - 0 router violations; deck 0 judged markers; LVS pass
+     - 250 cells added, 0 resized, 0 moved
+     - ``eco.rst``

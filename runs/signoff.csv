@@ -38,17 +38,17 @@ teasel_cwe_eco,bench_round_trips_beyond_bound,3
 teasel_cwe_eco,bench_same_line_interval,50
 teasel_cwe_eco,bench_same_line_round_trip_cycles,45
 teasel_cwe_eco,bench_same_line_turnaround_cycles,5
-teasel_cwe_eco,cell_area_um2,7802.56
+teasel_cwe_eco,cell_area_um2,7822.65
 teasel_cwe_eco,cells_changed,250
 teasel_cwe_eco,core_area_um2,45163
 teasel_cwe_eco,die_area_um2,47057.2
 teasel_cwe_eco,excepted_endpoints,1588
 teasel_cwe_eco,exceptions,16
-teasel_cwe_eco,hold_slack_ns,0.001698
+teasel_cwe_eco,hold_slack_ns,0.005542
 teasel_cwe_eco,max_delays_ns,10.941
 teasel_cwe_eco,period_ns,0.941
-teasel_cwe_eco,power_mw,127.213
-teasel_cwe_eco,setup_slack_ns,0.001088
+teasel_cwe_eco,power_mw,127.229
+teasel_cwe_eco,setup_slack_ns,0.005504
 teasel_cwe_eco,synth_cells,40516
 teasel_cwe_eco,timed_endpoints,74251
-teasel_cwe_eco,wire_length_um,914064
+teasel_cwe_eco,wire_length_um,914888
