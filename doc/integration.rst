@@ -384,7 +384,10 @@ configurations, because flat timing at a top has read the hold inside an ASAP7
 block 4 to 6 ps worse than the block timed alone (the sign-off command's notes
 on closing, ASAP7). The base holds +7.42 ps at FF, +13.77 ps at TT and
 +22.69 ps at SS. The ``route_hold`` stage gives the margin after the clock
-balance, with a delay cell on each endpoint under 8 ps at FF. The top should
+balance, with a delay cell on each endpoint under 8 ps at FF. The revision
+holds only +5.54 ps at FF, on one scan path in the entry control's completion
+queue that its route shortened, and is listed as missing the goal until the
+ECO gets a hold step of its own. The top should
 still time the block flat at FF, and the Liberty views carry the paths as they
 are.
 
