@@ -54,7 +54,7 @@ Closed:
 
 Open:
 
-- The rate goal: 4.010 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`). Four RTL attempts are recorded in `runs/rate.rst`. The best that meets timing reached 4.003 to 4.004. The fourth reached 4.000 at the sign-off seed only with a compare start from `m_axi_rid` that read -356.1 ps at placement and an outline over the die-area goal, so the frozen RTL stays.
+- The rate goal: 4.010 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`). Four RTL attempts are recorded in `runs/rate.rst`. The first three and the fourth's first step reached 4.003 to 4.004 in simulation, without synthesis or timing. The fourth reached 4.000 at the sign-off seed only with a compare start from `m_axi_rid` that read -356.1 ps at placement and an outline over the die-area goal, so the frozen RTL stays.
 - The revision's hold margin: its route takes one scan path to +5.54 ps at FF, and the ECO has no hold step of its own yet (`signoff/pending`, `runs/eco.rst`).
 - One `make signoff` from a clean checkout of the commit 464dcf3 flow, and a release from it. The figures above come from stage-by-stage runs; release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the commit b39ea27 flow, and holds only +1.7 ps at FF.
 - The macros have typical-only views, so every slack, power and IR figure is an estimate.
