@@ -243,7 +243,7 @@ clean-flow:
 ECO_SETTINGS := eco/settings.tcl eco/ports.tcl constraints/teasel_cwe_func.sdc
 ECO_VIEWS := $(ECO)/views
 ECO_CHECK := CHECK_SETTINGS="$(SETTINGS) eco/settings.tcl"
-$(ECO)/eco_placed.odb $(ECO)/final.odb $(ECO)/final.gds $(ECO_VIEWS)/teasel_cwe_slow.lib $(ECO_VIEWS)/teasel_cwe_fast.lib eco-views check-floorplan-eco check-floorplan-eco-bad eco-signoff: private LOGS := $(ECO)/logs
+$(ECO)/eco_placed.odb $(ECO)/eco_routed.odb $(ECO)/final.odb $(ECO)/final.gds $(ECO_VIEWS)/teasel_cwe_slow.lib $(ECO_VIEWS)/teasel_cwe_fast.lib eco-views check-floorplan-eco check-floorplan-eco-bad eco-signoff: private LOGS := $(ECO)/logs
 
 .PHONY: eco eco-views eco-signoff check-floorplan-eco check-floorplan-eco-bad
 
@@ -252,9 +252,13 @@ $(ECO)/eco_placed.odb: $(BUILD)/final.odb eco/eco_place.tcl $(ECO_SETTINGS) flow
 	@$(call run_stage,$(OPENROAD) eco/eco_place.tcl,eco_place)
 	@grep -E '^eco:' $(LOGS)/eco_place.log
 
-$(ECO)/final.odb: $(ECO)/eco_placed.odb eco/eco_route.tcl $(ECO_SETTINGS) flow/route_common.tcl
+$(ECO)/eco_routed.odb: $(ECO)/eco_placed.odb eco/eco_route.tcl $(ECO_SETTINGS) flow/route_common.tcl
 	@$(call run_stage,$(OPENROAD) eco/eco_route.tcl,eco_route)
 	@grep -E '^eco:|Number of violations' $(LOGS)/eco_route.log | tail -n 12
+
+$(ECO)/final.odb: $(ECO)/eco_routed.odb eco/eco_hold.tcl $(ECO_SETTINGS) flow/route_common.tcl
+	@$(call run_stage,$(OPENROAD) eco/eco_hold.tcl,eco_hold)
+	@grep -E '^eco_hold:|Number of violations' $(LOGS)/eco_hold.log | tail -n 12
 
 eco: $(ECO)/final.gds
 

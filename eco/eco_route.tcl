@@ -15,11 +15,7 @@ check_antennas -report_file $eco_build/antennas.rpt
 global_connect
 check_placement -verbose
 
-# DATABASE, DEF AND NETLIST
-write_db $eco_build/final.odb
-write_def $eco_build/final.def
-write_verilog $eco_build/final.v
-write_verilog -include_pwr_gnd $eco_build/final_pg.v
+write_db $eco_build/eco_routed.odb
 
 # REPORTS
 extract_route $eco_build/eco_route.spef

@@ -445,3 +445,30 @@ proc report_delay_cell_distance {block pattern label} {
     }
     puts "$label: delay cells over 10 um from their pin: $far, farthest [format %.1f $farthest] um"
 }
+
+
+# Every endpoint under the target at either corner, in both modes, gets a delay cell. The new
+# cells are legalized among locked neighbours and their nets routed again.
+proc add_hold_margin {block spef target label} {
+    global platform dont_use scan_enable_port
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    read_sdc constraints/teasel_cwe_func.sdc
+    source $platform/setRC.tcl
+    set_dont_use $dont_use
+    unset_case_analysis [get_ports $scan_enable_port]
+    puts "$label: extraction of the previous route"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+
+    remove_fillers
+    set start [cell_state $block]
+    mend_hold $target $label
+    set changed [legalize_changed $block $start]
+    puts "$label: [llength $changed] cells added"
+    report_delay_cell_distance $block ${label}_hold_* $label
+    route_changed $block $changed $label
+}

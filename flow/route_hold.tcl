@@ -15,30 +15,8 @@ set hold_target 8
 set eco_setup_margin 15
 set eco_setup_steps 40
 
-# PARASITICS
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/route_clock.spef
-}
-set ::clock_tree_built 1
-read_sdc constraints/teasel_cwe_func.sdc
-source $platform/setRC.tcl
-set_dont_use $dont_use
-unset_case_analysis [get_ports $scan_enable_port]
-puts "route_hold: extraction of the clock stage's route"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
 # HOLD
-remove_fillers
-set start [cell_state $block]
-mend_hold $hold_target route_hold
-set changed [legalize_changed $block $start]
-puts "route_hold: [llength $changed] cells added"
-report_delay_cell_distance $block route_hold_hold_* route_hold
-
-# REROUTE
-route_changed $block $changed route_hold
+add_hold_margin $block $build/route_clock.spef $hold_target route_hold
 write_db $build/route_hold.odb
 
 # REPORTS
