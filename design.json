@@ -58,15 +58,15 @@
       "+test=workload",
       "+test=workload_at_bound",
       "+test=latency",
-      "+test=same_line",
+      "+test=same_line,release_order",
       "+test=set_conflict",
       "+test=throttle +seed=1",
       "+test=entries_full",
       "+test=enable_between_beats",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset,snapshot_after_fabric_reset",
       "+test=reset_minimum",
-      "+test=registers"
+      "+test=registers,control_reload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -24,12 +24,8 @@ foreach inst [$block getInsts] {
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
-# The core L, the die less core_margin on every side, holds cells and macros at the target
-# utilization: (aspect H - 2m)(H - 2m) - notch_width notch_height H^2 = area / utilization.
 set margin $core_margin
-set shape [expr {$aspect - $notch_width * $notch_height}]
-set wanted [expr {($cell_area + $macro_area) / $utilization}]
-set height [snap [expr {(2 * $margin * ($aspect + 1) + sqrt(pow(2 * $margin * ($aspect + 1), 2) - 4 * $shape * (4 * $margin * $margin - $wanted))) / (2 * $shape)}] 0.54]
+set height $outline_height
 set width [snap [expr {$aspect * $height}] 0.54]
 set notch_x [snap [expr {$width - $notch_width * $height}] 0.54]
 set notch_y [snap [expr {$height - $notch_height * $height}] 0.54]

@@ -55,7 +55,9 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set assign_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
-set utilization 0.52
+# The outline is fixed at RTL freeze, as the L whose core the frozen netlist's cells and macros filled
+# to 52%. A later RTL repair raises the utilization, not the outline.
+set outline_height 177.12
 set macro_area 13853.0
 set notch_width 0.6
 set notch_height 0.45

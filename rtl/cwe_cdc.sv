@@ -42,9 +42,10 @@ module cwe_cdc (
 
   // Both crossings use a four-phase handshake. Its rest state, request and acknowledge
   // low, is also the reset state, so a reset on either side returns that side to rest
-  // and the other side completes the handshake by the ordinary rules. This relies on each
-  // reset pin staying low for at least four hclk cycles, so that the far side sees the
-  // request or acknowledge fall before the near side leaves reset.
+  // and the other side completes the handshake by the ordinary rules. This relies on the
+  // minimum low times of the reset pins, 8 clk cycles for rst_n and 1 hclk cycle for
+  // hreset_n, so that the far side sees the request or acknowledge fall before the near
+  // side leaves reset.
 
   localparam int SNAPSHOT_WIDTH = 233;
 
@@ -167,9 +168,19 @@ module cwe_cdc (
   logic [21:0] received_attributes;
   logic [21:0] applied_attributes;
   logic        attributes_pending;
+  logic        load_attributes_pending;    // incoming set differs from the applied one
+  logic        accept_held;
+  logic        accept_loaded;
 
   assign control_load = control_request_sync & !control_acknowledge;
   assign attributes_pending = (received_attributes != applied_attributes);
+  assign load_attributes_pending = (control_data[21:0] != applied_attributes);
+
+  // In a load cycle the registered set is about to change, so the next accept is
+  // taken from the incoming set instead. A set equal to the applied one then costs
+  // no header cycle.
+  assign accept_held = enable_q & control_valid & !(attributes_pending & !core_idle);
+  assign accept_loaded = control_data[22] & !(load_attributes_pending & !core_idle);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -199,7 +210,7 @@ module cwe_cdc (
         applied_attributes <= received_attributes;
       end
 
-      accept_q <= !control_load & fabric_active_sync & enable_q & control_valid & !(attributes_pending & !core_idle);
+      accept_q <= fabric_active_sync & (control_load ? accept_loaded : accept_held);
     end
   end
 
@@ -283,15 +294,26 @@ module cwe_cdc (
   logic                      snapshot_clear;
   logic                      snapshot_target_clk;
   logic [SNAPSHOT_WIDTH-1:0] snapshot_q;
+  logic [1:0]                snapshot_settle_q;  // request synchronizer past its reset value
+  logic                      snapshot_armed_q;   // request seen low since the fabric reset
 
-  assign snapshot_load = snapshot_request_sync & !snapshot_acknowledge;
+  // The core keeps its request up through a fabric reset, with data captured when the
+  // reset began. That request is acknowledged without a load, and loading starts only
+  // once the synchronized request has been seen low after the reset.
+  assign snapshot_load = snapshot_request_sync & !snapshot_acknowledge & snapshot_armed_q;
   assign snapshot_clear = fabric_reset;
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       snapshot_acknowledge <= 1'b0;
+      snapshot_settle_q <= 2'd0;
+      snapshot_armed_q <= 1'b0;
     end else begin
       snapshot_acknowledge <= snapshot_request_sync;
+      snapshot_settle_q <= {snapshot_settle_q[0], 1'b1};
+      if (snapshot_settle_q[1] & !snapshot_request_sync) begin
+        snapshot_armed_q <= 1'b1;
+      end
     end
   end
 
@@ -302,7 +324,7 @@ module cwe_cdc (
     .gated_clk   (snapshot_target_clk)
   );
 
-  // The copy reads as zero while the core is in reset, as its counters do.
+  // Only a fabric reset clears the copy. Through a core reset it keeps the last snapshot.
   always_ff @(posedge snapshot_target_clk) begin
     if (snapshot_clear) begin
       snapshot_q <= '0;

@@ -155,6 +155,7 @@ module cwe_compare (
   logic       read_advance;
   logic       read_load_ok;
   logic       start;
+  logic       release_first_q;                 // RELEASE read refused last cycle
 
   assign decide_write = decide_valid_q & decide_write_q;
   assign decide_release = decide_valid_q & !decide_write_q;
@@ -170,7 +171,8 @@ module cwe_compare (
   assign read_load_ok = !read_valid_q | read_advance;
   // Both candidates are looked up at once, so the head select does not lead the row lookup.
   assign head_rows_ready = skid_valid_q ? rows_ready[skid_id_q] : rows_ready[input_id_q];
-  assign start = head_valid & head_rows_ready & read_load_ok;
+  // A RELEASE set-index read refused by a start takes the metadata port in the next cycle.
+  assign start = head_valid & head_rows_ready & read_load_ok & !release_first_q;
   assign pop = start;
 
   // OLD IMAGE
@@ -298,7 +300,8 @@ module cwe_compare (
 
   // METADATA
   // Byte enables and the line copy are read at the start. The line copy port
-  // is shared with release, which waits for a cycle without a start.
+  // is shared with the RELEASE of a written line, which yields to a start once
+  // and then goes first.
 
   logic        meta_last_q;
   logic [63:0] enables_capture_q;
@@ -313,6 +316,14 @@ module cwe_compare (
   assign line_read = start | release_read;
   assign line_read_entry = start ? head_id : release_read_entry;
   assign release_grant = !start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_first_q <= 1'b0;
+    end else begin
+      release_first_q <= release_read & start;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -482,6 +493,7 @@ module cwe_compare (
     if (!reset) begin
       assert (!(take & input_valid_q & skid_valid_q));
       assert ((read_pending_q & array_write) == 3'd0);
+      assert (!(release_first_q & !release_read));
     end
   end
 

@@ -260,61 +260,115 @@ module cwe_entry_ctrl #(
   assign completion_status = head_word[7:6];
 
   // RELEASE
-  // A mismatch or read error brings its set index from the compare and goes
-  // to the line table first. An entry completed by its B response waits in a
-  // set of flags until its set index has been read from the metadata. Release
-  // order between sets is free, so the lowest flag goes first, and a new
-  // completion goes at once when nothing waits.
+  // A mismatch or read error brings its set index from the compare. An entry
+  // completed by its B response waits in a queue, in B order, until its set
+  // index has been read from the metadata, and then in the stage. RELEASEs go
+  // to the line table in completion order, so the stage goes ahead of a compare
+  // RELEASE unless that one completed before every written line still pending.
 
-  logic [63:0] release_waiting_q;
-  logic        release_stage_q;                // set index read, RELEASE offered
-  logic [5:0]  release_entry_q;
-  logic        release_fresh_q;                // set index on the register file output
-  logic [7:0]  release_set_q;
-  logic        release_pick_valid;
-  logic [5:0]  release_pick;
-  logic        release_stage_free;
-  logic        release_stage_taken;
-  logic        release_start;
-  logic [63:0] release_waiting_next;
+  logic [5:0] release_memory [64];
+  logic [5:0] release_write_pointer_q;
+  logic [5:0] release_read_pointer_q;
+  logic [6:0] release_count_q;
+  logic       release_stage_q;                 // set index read, RELEASE offered
+  logic [5:0] release_entry_q;
+  logic       release_fresh_q;                 // set index on the register file output
+  logic [7:0] release_set_q;
+  logic       compare_held_q;                  // compare RELEASE refused, offered again
+  logic [6:0] compare_older_q;                 // written lines completed before the held one
+  logic       release_empty;
+  logic       release_pick_valid;
+  logic [5:0] release_pick;
+  logic       stage_first;
+  logic       release_stage_taken;
+  logic       release_stage_free;
+  logic       release_start;
+  logic       release_push;
+  logic       release_pop;
+  logic       release_stage_next;
+  logic [6:0] release_count_next;
+  logic [6:0] written_pending_next;
+  logic       compare_hold;
+  logic       release_from_stage;
 
-  assign release_stage_taken = release_stage_q & release_ready & !compare_release_valid;
-  assign release_pick_valid = (release_waiting_q != 64'd0) | write_complete_valid;
-  assign release_pick = (release_waiting_q != 64'd0) ? lowest_set(release_waiting_q) : write_complete_entry;
+  assign release_empty = (release_count_q == 7'd0);
+  assign release_pick_valid = !release_empty | write_complete_valid;
+  assign release_pick = release_empty ? write_complete_entry : release_memory[release_read_pointer_q];
+
+  // Every term below is a register, so the stage's turn and the set-index read
+  // are known early in the cycle. A held compare RELEASE is offered again for
+  // certain, so the stage is taken exactly when it goes first and the line
+  // table is ready.
+  assign stage_first = release_stage_q & !(compare_held_q & (compare_older_q == 7'd0));
+  assign release_stage_taken = stage_first & release_ready;
   assign release_stage_free = !release_stage_q | release_stage_taken;
   assign release_read = release_pick_valid & release_stage_free;
   assign release_read_entry = release_pick;
   assign release_start = release_read & release_grant;
 
-  assign release_waiting_next = (release_waiting_q | one_hot(write_complete_valid, write_complete_entry))
-                              & ~one_hot(release_start, release_pick);
+  assign release_push = write_complete_valid & !(release_empty & release_start);
+  assign release_pop = release_start & !release_empty;
+  assign release_stage_next = release_start | (release_stage_q & !release_stage_taken);
+  assign release_count_next = release_count_q + {6'd0, release_push} - {6'd0, release_pop};
+  // Moving an entry from the queue to the stage leaves the sum unchanged, so the
+  // sum does not wait for the read grant.
+  assign written_pending_next = release_count_q + {6'd0, release_stage_q} + {6'd0, write_complete_valid}
+                              - {6'd0, release_stage_taken};
+
+  // A compare RELEASE refused for the first time counts the written lines still
+  // pending, which all completed before it, and goes once they are decided.
+  assign compare_hold = compare_release_valid & !compare_release_ready;
+
+  // The slot at the write pointer is free, so every B completion writes it, and
+  // only the pointer waits for the read grant. This keeps the compare start out
+  // of the queue's write enables.
+  always_ff @(posedge clk) begin
+    if (write_complete_valid) begin
+      release_memory[release_write_pointer_q] <= write_complete_entry;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      release_waiting_q <= 64'd0;
+      release_write_pointer_q <= 6'd0;
+      release_read_pointer_q <= 6'd0;
+      release_count_q <= 7'd0;
       release_stage_q <= 1'b0;
       release_entry_q <= 6'd0;
       release_fresh_q <= 1'b0;
       release_set_q <= 8'd0;
+      compare_held_q <= 1'b0;
+      compare_older_q <= 7'd0;
     end else begin
-      release_waiting_q <= release_waiting_next;
-      release_fresh_q <= release_start;
-      if (release_start) begin
-        release_stage_q <= 1'b1;
-        release_entry_q <= release_pick;
-      end else if (release_stage_taken) begin
-        release_stage_q <= 1'b0;
+      if (release_push) begin
+        release_write_pointer_q <= release_write_pointer_q + 6'd1;
       end
+      if (release_pop) begin
+        release_read_pointer_q <= release_read_pointer_q + 6'd1;
+      end
+      release_count_q <= release_count_next;
+      release_stage_q <= release_stage_next;
+      if (release_read) begin
+        release_entry_q <= release_pick;
+      end
+      release_fresh_q <= release_start;
       if (release_fresh_q) begin
         release_set_q <= release_set_data;
+      end
+      compare_held_q <= compare_hold;
+      if (compare_hold & !compare_held_q) begin
+        compare_older_q <= written_pending_next;
+      end else if (release_stage_taken & (compare_older_q != 7'd0)) begin
+        compare_older_q <= compare_older_q - 7'd1;
       end
     end
   end
 
-  assign compare_release_ready = release_ready;
+  assign compare_release_ready = release_ready & !stage_first;
+  assign release_from_stage = stage_first | !compare_release_valid;
   assign release_valid = compare_release_valid | release_stage_q;
-  assign release_entry = compare_release_valid ? compare_release_entry : release_entry_q;
-  assign release_set = compare_release_valid ? compare_release_set
+  assign release_entry = release_from_stage ? release_entry_q : compare_release_entry;
+  assign release_set = !release_from_stage ? compare_release_set
                      : (release_fresh_q ? release_set_data : release_set_q);
 
   // CHECKS
@@ -326,6 +380,8 @@ module cwe_entry_ctrl #(
       assert (!(completion_pop & !completion_valid));
       assert (!(row_read_valid & !busy_q[row_read_entry]));
       assert (!(released_valid & !busy_q[released_entry]));
+      assert (!(release_push & (release_count_q == 7'd64)));
+      assert (!(compare_held_q & !compare_release_valid));
     end
   end
 

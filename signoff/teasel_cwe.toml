@@ -150,8 +150,8 @@ reason = "each domain's reset state, from a flip-flop, into the other domain thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.control_data[*]_reg"]
-to = ["u_cdc.enable_q_reg", "u_cdc.received_attributes[*]_reg"]
-reason = "control word held on hclk while its request crosses; the core loads it only on the synchronized request"
+to = ["u_cdc.enable_q_reg", "u_cdc.received_attributes[*]_reg", "u_cdc.accept_q_reg"]
+reason = "control word held on hclk while its request crosses; the core loads it, and computes its header accept from it, only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -76,6 +76,8 @@ package cwe_subordinate_memory;
     int wready_low = 0;
     int rvalid_gap = 0;
     int bvalid_gap = 0;
+    bit hold_reads = 0;                      // no R beat offered while set
+    bit reads_in_order = 0;                  // R beats in AR order, each once due
 
     // STATE
     subordinate_signals drive_now;
@@ -318,6 +320,12 @@ package cwe_subordinate_memory;
       return best;
     endfunction
 
+    function int oldest(ref cwe_axi_transfer queue[$], input longint cycle);
+      if (queue.size() == 0)
+        return -1;
+      return queue[0].due <= cycle ? 0 : -1;
+    endfunction
+
     function bit later_final(cwe_axi_transfer transfer);
       bit known = transfer.operation != null;
       if (!known)
@@ -339,8 +347,8 @@ package cwe_subordinate_memory;
       drive_now.wready = !random.chance(wready_low);
 
       idle = read_current == null;
-      if (idle && !read_gap) begin
-        index = choose(reads, cycle + 1);
+      if (idle && !read_gap && !hold_reads) begin
+        index = reads_in_order ? oldest(reads, cycle + 1) : choose(reads, cycle + 1);
         if (index >= 0) begin
           read_current = reads[index];
           reads.delete(index);

@@ -23,7 +23,7 @@ module teasel_cwe_tb;
   real period_ns = 0.941;
   int ahb_first_wait_limit = 4;       // first transfer after a fabric reset
   int response_buffer = 2;             // responses counted ahead of their handshake
-  int response_depth = 3;              // accepted beyond ENTRIES without a response
+  int response_depth = 2;              // accepted beyond ENTRIES without a response
   int turnaround_limit = 8;
   int core_reset_minimum = 8;          // clk cycles of rst_n low
   int fabric_reset_minimum = 1;        // hclk cycles of hreset_n low
@@ -124,6 +124,7 @@ module teasel_cwe_tb;
   cwe_random random;
   cwe_axi_memory memory;
   string test = "workload";
+  string tests[$];
   int unsigned seed = 1;
   int entries = 64;
   longint cycle = 0;
@@ -1743,6 +1744,227 @@ module teasel_cwe_tb;
     check_status_idle(1, "enabled");
   endtask
 
+  // Settings as a run starts with them, for a case that follows another one
+  // in the same run.
+  function automatic void plain_traffic();
+    memory.read_latency_min = 4;
+    memory.read_latency_max = 24;
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 12;
+    memory.round_trip = 0;
+    memory.shorten_percent = 0;
+    memory.reorder = 0;
+    memory.arready_low = 0;
+    memory.awready_low = 0;
+    memory.wready_low = 0;
+    memory.rvalid_gap = 0;
+    memory.bvalid_gap = 0;
+    memory.hold_reads = 0;
+    memory.reads_in_order = 0;
+    response_ready_low = 0;
+    response_hold = 0;
+    valid_gap = 0;
+    pause_after_header = 0;
+    other_traffic = 0;
+    line_mode = DISTINCT_SETS;
+    match_percent = 50;
+    read_error_percent = 0;
+    write_error_percent = 0;
+    headers_blocked_from = -1.0;
+    headers_must_flow = 0;
+  endfunction
+
+  // Waits to a quarter period after the next rising edge of clk, where the
+  // bench has sampled that edge.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // A matched line completes inside a burst of R beats that arrive in AR
+  // order, mismatches among them both before and after its own. Its RELEASE
+  // must not wait for the burst, so a header for another line of its set,
+  // taken 6 cycles after its B handshake, reads within the turnaround limit.
+  task automatic run_release_order();
+    bit [7:0] written_set = 8'h96;
+    int first = accepted_operations.size();
+    int hold_count = 45;
+    cwe_operation written;
+    cwe_operation waiter;
+    longint written_b;
+    longint start = cycle;
+    plain_traffic();
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 1;
+    memory.hold_reads = 1;
+    memory.reads_in_order = 1;
+
+    // 40 on free sets alternating match and mismatch, the written line, 10 mismatches
+    for (int i = 0; i < 40; i++)
+      plans.push_back('{line_in_set(8'(i)), i % 2 == 0 ? 1 : 0, 1, 1});
+    plans.push_back('{line_in_set(written_set), 1, 1, 1});
+    for (int i = 40; i < 50; i++)
+      plans.push_back('{line_in_set(8'(i)), 0, 1, 1});
+    send(51);
+
+    // R beats held until the written line's read and 44 others wait
+    while (accepted_operations.size() <= first + 40)
+      next_cycle();
+    written = accepted_operations[first + 40];
+    while (written.ar_cycle < 0 || memory.reads.size() < hold_count) begin
+      next_cycle();
+      if (cycle - start > 2000) begin
+        reference.fail($sformatf("release_order: only %0d reads waiting", memory.reads.size()));
+        finish_test();
+      end
+    end
+    memory.hold_reads = 0;
+
+    // header for another line of the set offered 5 cycles after the B handshake
+    while (written.b_cycle < 0 && cycle - start < 4000)
+      next_cycle();
+    if (written.b_cycle < 0) begin
+      reference.fail($sformatf("release_order: no B handshake for %s", reference.describe(written)));
+      finish_test();
+    end
+    written_b = written.b_cycle;
+    while (cycle < written_b + 5)
+      next_cycle();
+    plans.push_back('{line_in_set(written_set), -1, 8, 1});
+    send(1);
+    while (accepted_operations.size() <= first + 51 && cycle - written_b < 200)
+      next_cycle();
+    if (accepted_operations.size() <= first + 51) begin
+      reference.fail("release_order: header for the written line's set not accepted");
+      finish_test();
+    end
+    waiter = accepted_operations[first + 51];
+    while (waiter.ar_cycle < 0 && cycle - written_b < 200)
+      next_cycle();
+    $display("FIGURE release_turnaround_cycles %0d", waiter.ar_cycle - written_b);
+    if (waiter.ar_cycle < 0 || waiter.ar_cycle - written_b > turnaround_limit)
+      reference.fail($sformatf("release_order: AR of %s (header at B + %0d) %0d cycles after the B handshake of %s at cycle %0d, limit %0d",
+                               reference.describe(waiter), waiter.accept_cycle - written_b, waiter.ar_cycle - written_b,
+                               reference.describe(written), written_b, turnaround_limit));
+    drain("release order");
+    memory.reads_in_order = 0;
+    check_counters("release order");
+  endtask
+
+  // Rewriting CTRL with the ENABLE already applied must leave a full-rate
+  // stream untouched.
+  task automatic run_control_reload();
+    int first;
+    int writes = 30;
+    longint window_end;
+    longint gap_max = 0;
+    plain_traffic();
+    memory.read_latency_min = 8;
+    memory.read_latency_max = 40;
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 8;
+    send(100000);
+    core_cycles(80);
+    first = accept_cycles.size();
+
+    // writes 30 to 70 hclk cycles apart, counted between the ends of their data phases
+    for (int i = 0; i < writes; i++) begin
+      ahb_write_register(CTRL_ADDRESS, 1);
+      repeat (27 + random.below(41))
+        @(posedge hclk);
+    end
+    window_end = cycle;
+    operations_left = 0;
+    drain("control reload");
+
+    for (int i = first + 1; i < accept_cycles.size() && accept_cycles[i] <= window_end; i++) begin
+      longint gap = accept_cycles[i] - accept_cycles[i - 1];
+      if (gap > gap_max)
+        gap_max = gap;
+      if (gap > 4)
+        reference.fail($sformatf("control_reload: headers accepted at cycles %0d and %0d, %0d cycles apart, while CTRL was rewritten with 1",
+                                 accept_cycles[i - 1], accept_cycles[i], gap));
+    end
+    $display("FIGURE control_reload_header_gap_max %0d", gap_max);
+    check_counters("control reload");
+  endtask
+
+  // A fabric reset far longer than the snapshot loop, with the core running.
+  // The read that follows it may return 0 or a fresh snapshot, never the one
+  // that was in transit when the reset began.
+  task automatic run_snapshot_after_fabric_reset();
+    bit [31:0] attributes = reference.known_attributes;
+    int first = accept_cycles.size();
+    int reads = 24;
+    int numbers[$];
+    bit [11:0] addresses[3] = '{OPS_ACCEPTED_ADDRESS, OPS_MISMATCHED_ADDRESS, OPS_MATCHED_ADDRESS};
+    int kinds[3] = '{4, 0, 1};
+    string names[3] = '{"OPS_ACCEPTED", "OPS_MISMATCHED", "OPS_MATCHED"};
+    real released;
+    plain_traffic();
+    memory.read_latency_min = 40;
+    memory.read_latency_max = 120;
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 8;
+    send(100000);
+
+    // hreset_n falls one cycle after the 39th header handshake, for 60 hclk cycles
+    while (accept_cycles.size() < first + 39)
+      next_cycle();
+    if (cycle != accept_cycles[first + 38])
+      reference.fail("snapshot_after_fabric_reset: the reset missed its cycle");
+    @(posedge clk);
+    #0.05;
+    hreset_n = 1'b0;
+    fabric_assert_time = $realtime;
+    headers_blocked_from = fabric_assert_time + 4.0 * period_ns;
+    reference.note("hreset_n falls");
+    operations_left = 0;
+    repeat (60)
+      @(posedge hclk);
+    fabric_release_request = 1;
+    @(negedge hclk);
+    released = $realtime;
+
+    // Reads back to back from the first edge after the fabric synchronizer
+    // releases, over one snapshot bound, because the old snapshot can land a
+    // few cycles after the first read. The response counters go on counting
+    // through the reset, so an old snapshot shows in them even where the last
+    // header was counted before it was captured.
+    repeat (2)
+      @(posedge hclk);
+    for (int i = 0; i < reads; i++) begin
+      numbers.push_back(ahb_number);
+      ahb_queue.push_back('{ahb_number, 1'b1, 1'b0, addresses[i % 3], 3'd2, 2'b10, 32'h0});
+      ahb_number++;
+    end
+    while (!ahb_results.exists(numbers[reads - 1]))
+      @(posedge hclk);
+    foreach (numbers[i]) begin
+      real end_time = ahb_end_time[numbers[i]];
+      int kind = kinds[i % 3];
+      int slack = kind == 4 ? 0 : response_buffer;
+      int low = count_before(kind, end_time - snapshot_bound_ns());
+      int high = count_before(kind, end_time) + slack;
+      bit [31:0] value = ahb_results[numbers[i]];
+      reference.note($sformatf("%s read %0d, end %0.3f, range %0d to %0d", names[i % 3], value, end_time, low, high));
+      if (value != 0 && (value < low || value > high))
+        reference.fail($sformatf("snapshot_after_fabric_reset: %s reads %0d %0.1f ns after hreset_n rose, expected 0 or %0d to %0d",
+                                 names[i % 3], value, end_time - released, low, high));
+    end
+
+    // back to the programmed state
+    program_attributes(attributes);
+    wait_outstanding_zero();
+    reference.known_attributes = attributes;
+    headers_blocked_from = -1.0;
+    send(1);
+    enable_with_deadline("ENABLE set after the long fabric reset");
+    send(40);
+    drain("snapshot after fabric reset");
+    check_counters("snapshot after fabric reset");
+  endtask
+
   // MAIN
 
   function automatic void finish_test();
@@ -1754,22 +1976,8 @@ module teasel_cwe_tb;
     $finish;
   endfunction
 
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random = new({32'(seed), 8'(test.len()), 8'(test.getc(0)), 8'(test.getc(test.len() - 1))});
-    reference = new;
-    reference.verbose = $test$plusargs("trace");
-    void'($value$plusargs("ahb_seq=%d", ahb_seq_percent));
-    trace_ahb = $test$plusargs("trace_ahb");
-    void'($value$plusargs("error_limit=%d", reference.error_limit));
-    memory = new(reference, random);
-    for (int s = 0; s < 256; s++)
-      for (int l = 0; l < 2; l++)
-        distinct_lines[s][l] = line_in_set(s);
-    bring_up(random.next());
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload": run_throughput(0);
       "workload_at_bound", "at_bound": run_throughput(1);
       "latency": run_latency();
@@ -1787,8 +1995,47 @@ module teasel_cwe_tb;
       "fabric_reset": run_fabric_reset();
       "reset_minimum": run_reset_minimum();
       "registers": run_registers();
-      default: reference.fail({"unknown test ", test});
+      "release_order": run_release_order();
+      "control_reload": run_control_reload();
+      "snapshot_after_fabric_reset": run_snapshot_after_fabric_reset();
+      default: reference.fail({"unknown test ", name});
     endcase
+  endtask
+
+  // A run can chain tests (+test=same_line,release_order). The first name
+  // alone seeds the random numbers, so that it runs as it does on its own.
+  function automatic void split_tests(string list);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > start)
+          tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    if (tests.size() == 0)
+      tests.push_back("workload");
+  endfunction
+
+  initial begin
+    string name;
+    void'($value$plusargs("test=%s", test));
+    split_tests(test);
+    name = tests[0];
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new({32'(seed), 8'(name.len()), 8'(name.getc(0)), 8'(name.getc(name.len() - 1))});
+    reference = new;
+    reference.verbose = $test$plusargs("trace");
+    void'($value$plusargs("ahb_seq=%d", ahb_seq_percent));
+    trace_ahb = $test$plusargs("trace_ahb");
+    void'($value$plusargs("error_limit=%d", reference.error_limit));
+    memory = new(reference, random);
+    for (int s = 0; s < 256; s++)
+      for (int l = 0; l < 2; l++)
+        distinct_lines[s][l] = line_in_set(s);
+    bring_up(random.next());
+    foreach (tests[i])
+      run_test(tests[i]);
     drain("end");
     check_memory();
     finish_test();
