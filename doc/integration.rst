@@ -169,7 +169,8 @@ Clocks
      - Small tree inside the register block.
 
 The two clocks are asynchronous. All crossings are inside the block and
-constrained there, so the top needs no relation between them. In the shift mode
+constrained there, so the top needs no timing relation between them, within the
+periods that the Teasel-CWE interface allows (section Resets). In the shift mode
 both run at 10 ns.
 
 The insertion delays below are those of the latest runs that recorded them.
@@ -293,8 +294,11 @@ Power
 -----
 
 The supply nets are VDD and VSS, and their pins are the M9 stripes of the grid.
-The stripes are vertical, 1.6 um wide, with VDD and VSS 2 um apart and a pair
-every 21.6 um. M8 carries horizontal stripes below them, M1 and M2 the cell
+The stripes are vertical and 1.6 um wide, at a pitch of 10.8 um for each net.
+VDD and VSS alternate, 3.8 um apart (half the pitch less the width). The first
+VSS stripe is centred 6.16 um from the block's west edge (4.0 um from the core's
+edge), and the first VDD stripe 5.4 um east of it. M8 carries horizontal
+stripes of the same width and pitch below them, M1 and M2 the cell
 rails, and an M5 strap set ties the rails and the macros' M4 supply pins up to
 M8. Signals use M1 to M7 only. The LEF covers each layer that the block uses,
 M9 included, with an obstruction over the whole L, so the top routes no signal

@@ -31,7 +31,7 @@ Clocks and resets
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, asserted asynchronously and released synchronously to ``clk``.
+     - Core reset, active low, asserted and released asynchronously.
    * - ``hclk``
      - in
      - 1
@@ -377,7 +377,8 @@ Attribute rules
   value there.
 * AW and W of one write are offered independently. The subordinate must accept
   W before AW, AW before W, or both in one cycle. Writes are offered in the
-  order in which their matches were decided.
+  order in which their matches were decided. The AW and W of a write are loaded
+  together, and the next write only after both have been taken.
 * Reads are offered in the order in which entries became ready to read. The AR
   of an operation can leave before its beats 1 to 3 have been taken, and its R
   beat is then held by ``m_axi_rready`` or waits in the engine until those beats
@@ -454,8 +455,8 @@ A transfer is captured at an ``hclk`` edge where ``ahb_sel``, ``ahb_trans[1]``
 and ``ahb_ready`` are all high. A write's data phase has no wait state, and a
 read's has exactly one, because the read data is registered (``ahb_readyout`` is
 low in the first data-phase cycle of a read and high in the second). The only
-longer data phase is that of the first transfer after a fabric reset (see
-Resets). IDLE and BUSY transfers, and cycles with no transfer, see
+longer data phase is that of a transfer whose address phase ends at the first
+``hclk`` edge after ``hreset_n`` rises (see Resets). IDLE and BUSY transfers, and cycles with no transfer, see
 ``ahb_readyout`` high.
 
 Only word accesses (``ahb_size`` = 2, ``ahb_addr[1:0]`` = 0) to the addresses in
@@ -545,15 +546,18 @@ last written on the fabric side, which the core may not have applied yet.
    * - ENABLED
      - ENABLE as applied in the core.
    * - BUSY
-     - At least one entry is taken (IN_FLIGHT is not 0).
+     - An operation is in the engine, from its header handshake until its entry
+       is free. BUSY can read 1 with IN_FLIGHT 0 in a snapshot taken at a
+       header handshake or in the cycle after.
    * - CORE_IN_RESET
      - The core domain is in reset, as seen through a synchronizer on ``hclk``.
-       The other fields and the counters then hold the last snapshot taken
+       It rises within 4 ``hclk`` cycles of ``rst_n`` falling, or of the fabric
+       leaving reset if that is later. The other fields and the counters then hold the last snapshot taken
        before the core reset.
    * - IN_FLIGHT
-     - Entries taken, from header accepted to entry free (0 to ``ENTRIES``).
-       A freed entry leaves the count one cycle after it is free, so the
-       count and BUSY may read one entry high for a cycle.
+     - Entries taken (0 to ``ENTRIES``). An entry enters the count two cycles
+       after its header handshake and leaves it one cycle after it is free, so
+       the count and BUSY may read one entry high for a cycle.
 
 Counters
 ~~~~~~~~
@@ -607,7 +611,8 @@ After a write to CTRL that sets ENABLE, with no other control set in transit and
 no AXI_ATTR change waiting, the first header offered is accepted within 4 ``hclk``
 cycles plus 10 ``clk`` cycles of the end of the write's data phase. A control
 set still in transit when the write lands adds at most 4 ``hclk`` plus 4 ``clk``
-cycles.
+cycles. A write that clears ENABLE stops header acceptance within the same
+bounds.
 
 Throughput and latency
 ----------------------
@@ -640,10 +645,14 @@ trip a few cycles below the bound is needed to hold the full rate. The rate
 holds for operations whose sets are free. An operation whose set is held waits
 by rule.
 
-Operations on one line complete one round trip apart, plus at most 8 cycles of
-turnaround from a completion to the AR handshake of the operation waiting behind
-it (``m_axi_arready`` high). Without contention the turnaround is 5 cycles after
-a B handshake.
+Operations on one line complete one round trip apart, plus a turnaround from the
+handshake that completes the first (its B handshake when it writes, its R
+handshake otherwise) to the AR handshake of the operation waiting behind it.
+With ``m_axi_arready`` high and no read of another operation leaving between
+them, the turnaround is at most 8 cycles plus one for each R or B handshake of
+another operation from 7 cycles before that handshake to 2 cycles after it.
+Without contention it is 5 cycles after a B handshake, or 4 when the waiting
+operation is the last header accepted, and one cycle more after an R handshake.
 
 The read-to-write latency runs from the R handshake edge to the W handshake
 edge of the same operation, with ``m_axi_wready`` high. It is 5 cycles with the
@@ -654,14 +663,15 @@ ones take longer (up to 9 cycles in the testbench's runs). Such a burst is
 contention and is not held to the limit.
 
 Responses can run ahead of the stream's consumer. With ``rsp_ready`` low, up to
-``ENTRIES`` + 3 operations can be accepted without a response: every entry, the
-two response buffer slots and one row read in progress.
+``ENTRIES`` + 2 operations can be accepted without a response: every entry and
+the two response buffer slots.
 
 Ordering
 --------
 
 Responses leave in completion order. An operation completes at its compare
-decision for a mismatch or a read error, and at its B handshake for a match.
+decision for a mismatch or a read error, and in the cycle after its B handshake
+for a match. Compares start in the order of the R handshakes.
 At most two operations complete in one cycle, one compare decision and one B
 handshake, and the B completion is then queued first.
 
@@ -692,7 +702,9 @@ resource shared by the two clock domains. The outcome in each case follows.
      - The RELEASE sees the new link (bypass of the chain update) and sends the
        new waiter to read. The waiter is not lost.
    * - A RELEASE followed by an INSERT to the set it frees
-     - The INSERT sees the set free and reads at once.
+     - The INSERT sees the set free and does not wait. When the RELEASE is
+       decided at the INSERT's header handshake or in the cycle after, its read
+       leaves 2 cycles later than from an idle set.
    * - An INSERT and a RELEASE waiting for the decision stage in one cycle
      - The INSERT is decided first, and the RELEASE one cycle later.
    * - A mismatch (or read error) and a B handshake completing in one cycle
@@ -700,9 +712,12 @@ resource shared by the two clock domains. The outcome in each case follows.
        RELEASEs are decided, one per cycle.
    * - An old-image write and a response read on the old-image array in one
        cycle
-     - The response read goes first. The compare holds the old image, and it is
-       written in the next cycle, before any later start replaces it and before
-       the operation's own response reads it.
+     - The response read goes first, and the compare holds the old image and
+       writes it in the next cycle, before any later start replaces it and
+       before the operation's own response reads it. When a compare start
+       replaces the held image in that cycle, the write goes first instead.
+       Compare starts in consecutive cycles therefore hold the responses until
+       they pause.
    * - An ingress write and a compare start on one array in one cycle
      - The compare reads first. The ingress write is held for a cycle, and the
        ingress writes that follow are held too until the header cycle. A start
@@ -748,8 +763,10 @@ Each domain's reset synchronizer asserts at once and releases two edges of its
 clock after the pin rises. Until then the domain counts as in reset.
 
 Each reset pin must stay low for at least the time below. The figures hold for
-``clk`` at 941 ps and ``hclk`` at 2.5 ns, and must be derived again if either
-period changes.
+``clk`` at 941 ps and ``hclk`` at 2.5 ns. Either clock may run slower if the
+``hclk`` period stays at least 1.5 times the ``clk`` period. ``rst_n`` must then
+stay low for at least 8 ``clk`` cycles and 3 ``hclk`` cycles, and ``hreset_n``
+for at least 1 ``hclk`` cycle and 5 ``clk`` cycles less 1 ``hclk`` cycle.
 
 .. list-table::
    :header-rows: 1

@@ -89,8 +89,8 @@ An operation passes through these steps.
 #. A match goes to write issue, which sends AW and W with the byte enables as
    strobes. A mismatch or a read error completes at the compare decision and
    sends its RELEASE at once, with the set index that the compare read with the
-   line copy. A written line completes at its B handshake, and its RELEASE
-   reads the set index from the third metadata macro.
+   line copy. A written line completes in the cycle after its B handshake, and
+   its RELEASE reads the set index from the third metadata macro.
 #. The completion is pushed on the completion queue, or passes straight to the
    response when the queue is empty. At the RELEASE a waiting successor becomes
    ready to read. Without one the set's valid bit is cleared.
@@ -148,7 +148,10 @@ Notes on the pipeline:
   least a cycle before, and a RELEASE can only clear a valid bit, so the
   decision at t+1 finds the set free as well. The entry is then not queued
   again at t+2. When another entry is ready, or the AR port register is busy,
-  the entry is queued at t+2 as before.
+  the entry is queued at t+2 as before. The same holds when the set's RELEASE
+  is decided at the INSERT's header handshake or in the cycle after. The valid
+  flip-flop then still reads set at t, so the entry is not offered early, and
+  the decision at t+1 finds the set free.
 * A RELEASE never uses the macro. The macro port carries one read and one write
   for each INSERT, two cycles in four at the full rate. Headers are at least
   four cycles apart, so a read never meets a write.
@@ -208,7 +211,8 @@ Arrays and their ports
      - ingress (line copy, set index)
      - compare (line copy and set index for write issue and release), release
        of a written line
-     - separate ports, compare first on the read port
+     - separate ports, compare first on the read port, a RELEASE refused once
+       first in the next cycle
    * - pending lines
      - ``fakeram_256x64``
      - line table
@@ -234,7 +238,9 @@ its own response read finds the image written. When R beats come faster than
 the compare can start, the R skid buffer fills and ``m_axi_rready`` falls.
 
 On the shared register-file read ports the reader on the way to the AR or the
-compare goes first. The response and the RELEASE of a written line wait a cycle.
+compare goes first. The response waits a cycle. The RELEASE of a written line
+yields to a compare start once and goes first in the next cycle, so a burst of
+starts cannot hold it.
 Every reader asks at most once per operation, so the ports are at most half used
 at the full rate.
 
@@ -343,16 +349,20 @@ So the round trip may be at most 4 x 64 - 6 = 250 cycles at 64 entries (186 at
 exactly 256 cycles the rate is about (256 + 6) / 64 = 4.094 cycles per operation.
 
 Contention adds to E for some operations: an INSERT holds the decision stage
-for a cycle in four, two completions in one cycle release one after the other,
+for a cycle in four, RELEASEs are decided one a cycle in completion order (the
+written lines in B order, from a queue of entry numbers),
 R beats that come together wait for the compare, and the response buffer takes
 at most two reads in three cycles. Near the bound a cycle lost this way is not
 made up, because the stream cannot run faster than one operation in four
 cycles. The round trip therefore needs a few cycles of margin below 250 to hold
 the full rate exactly.
 
-The turnaround between operations on one line, from a completion to the
-waiter's AR handshake, is 5 cycles after a B handshake without contention, and
-is held to at most 8 cycles.
+The turnaround between operations on one line runs from the completing
+handshake of the first to the waiter's AR handshake. Without contention it is 5
+cycles after a B handshake, or 4 when the waiter is the last header accepted,
+and one cycle more after an R handshake. Because RELEASEs keep completion order,
+only the completions around it add to it, one cycle each, as the interface
+states under Throughput and latency.
 
 Floorplan
 ---------
@@ -369,17 +379,18 @@ We size it for 52% utilization at floorplan:
 * The notch is 106 um wide and 80 um tall, so its inside corner is at
   (160, 98).
 
-These figures are recomputed from each synthesis, with the notch kept in
-proportion. The 52% applies to the core L, which is the die's L less a margin of
-2.16 um on every side, so the height solves
+The 52% applies to the core L, which is the die's L less a margin of 2.16 um on
+every side, so the height solves
 
   (1.5 H - 2m)(H - 2m) - 0.27 H² = (cells + macros) / 0.52
 
 for the margin m. The outline is a six-point polygon die, and the notch is
 also closed by obstructions on every layer, because the router sees the die's
-bounding box. With the synthesized cell area of 5,266 um² this gives an
-outline of 265.7 by 177.1 um with the inside corner at (159.3, 97.2), and a
-core utilization of 52.2% (``make floorplan``).
+bounding box. At RTL freeze the synthesized cell area of 5,266 um² gave an
+outline of 265.7 by 177.1 um with the inside corner at (159.3, 97.2), and the
+outline has been fixed since then (``outline_height`` in the flow settings).
+The RTL repairs after freeze raised the cell area to 5,536 um², so the core
+utilization at floorplan is now 52.9% (``make floorplan``).
 
 Pins
 ~~~~
@@ -757,6 +768,11 @@ be added, resized or moved, and the netlist stays equivalent to the frozen RTL.
   M6, unroutes their nets, inserts repeaters where the new wires need them,
   resizes the transport port paths, and runs incremental detailed placement and
   routing.
+* A last stage, ``eco_hold``, gives the revision the base's hold margin in the
+  same way as ``route_hold``: a delay cell for each endpoint under 8 ps of hold,
+  where the setup slack through it stays at 15 ps, with only the new cells'
+  nets routed again. The ECO's new route shortens some paths that the base had
+  mended.
 * The write-channel port registers already sit at the east end of the notch's
   horizontal edge, within about 100 um of every new pin. At one repeater for
   each of the 670 nets, about 830 cells are left for resizing.
