@@ -373,3 +373,21 @@ Runs
      - 0 router violations; deck 0 judged markers; LVS pass
      - 250 cells added, 0 resized, 0 moved
      - ``eco.rst``
+   * - repaired RTL (RELEASE order, control load, snapshot), outline fixed, first placement
+     - detailed placement
+     - -1.5 (place stage); -37.5 on the RELEASE queue by placement parasitics
+     - -1.5
+     - -24.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 21,376 with macros
+     - ``rtl_repairs.rst``
+   * - repaired RTL, the queue written on every B completion (commit 09060d1)
+     - detailed placement
+     - +3.99
+     - 0
+     - -20.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 21,339 with macros
+     - ``rtl_repairs.rst``

@@ -1,0 +1,117 @@
+RTL repairs after freeze
+========================
+
+Three defects of the frozen RTL broke figures that the interface states. None
+lost or corrupted data. Each got a testbench case that failed on the frozen RTL
+(the RTL of commit ce6e42e) and passes on the repaired RTL of commit 09060d1.
+The bench allows twelve runs, so each case runs after an existing test in the
+same run (``+test=same_line,release_order``,
+``+test=registers,control_reload``, ``+test=fabric_reset,snapshot_after_fabric_reset``).
+
+Cases
+-----
+
+A written line's RELEASE waited behind every compare RELEASE that came later,
+behind written lines of lower entry number (the lowest waiting flag went first)
+and, for its set-index read, behind every compare start. R beats returned in
+consecutive cycles therefore held it until the burst ended. The RELEASEs now
+reach the line table in completion order: written lines wait in a 64-deep queue
+of entry numbers in B order, the staged written line goes ahead of a compare
+RELEASE unless that one completed first, and a set-index read refused by a
+compare start goes first in the next cycle.
+
+A control load cleared ``accept_q`` for a cycle whatever the set held, so a CTRL
+write of an unchanged value cost a header cycle. In the load cycle the accept is
+now computed from the incoming set.
+
+A snapshot requested as a fabric reset began was loaded as soon as the fabric
+left reset, so a read after a long fabric reset returned data captured before
+it. The fabric now acknowledges that request without loading it, and loads only
+after the synchronized request has been seen low out of reset.
+
+The fail lines on the frozen RTL (``signoff run --only bench``)::
+
+    release_order: AR of tag 01f1 line 1d318129ad4 set 96 (header at B + 6) 13 cycles after the B handshake of tag 01e6 line 21797e2f305 set 96 at cycle 6279, limit 8
+    control_reload: headers accepted at cycles 10169 and 10174, 5 cycles apart, while CTRL was rewritten with 1
+    snapshot_after_fabric_reset: OPS_MISMATCHED reads 183 16.2 ns after hreset_n rose, expected 0 or 191 to 193
+
+Each case also failed on seeds 1 to 10 and passes on them after the repair. The
+bench bound on operations accepted beyond ``ENTRIES`` without a response was 3
+and is now 2, as the interface states, and the bench passes with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench figure (``signoff run --only lock,design,bench``)
+     - frozen RTL
+     - repaired RTL
+   * - ``bench_cycles_per_op``
+     - 4.010
+     - 4.009
+   * - ``bench_cycles_per_op_at_bound``
+     - 4.114
+     - 4.123
+   * - ``bench_read_to_write_bunched_cycles``
+     - 9
+     - 8
+   * - ``bench_release_turnaround_cycles`` (report case)
+     - 13
+     - 8
+   * - ``bench_control_reload_header_gap_max``
+     - 5
+     - 4
+
+The rate at the bound is 0.009 cycles worse, because a written line now goes
+ahead of later compare RELEASEs in an R burst. Coverage and mutants pass on the
+repaired RTL. One mutant survived in that run: ``transfer_index == INDEX_CTRL``
+stuck at 1 in ``cwe_regs.sv`` line 153, which makes a write to any mapped
+register hold the control send for its data phase. That delays a control set by
+one ``hclk`` cycle at most, within the interface's bounds, and no case tells it
+apart yet.
+
+Turnaround bound
+----------------
+
+The interface's turnaround sentence was measured on the repaired RTL with a
+stand-alone stimulus outside the repository (Verilator 5.046): 444 random runs
+of 4,000 operations (R and B returns held and released in bursts, read errors,
+gaps between headers) and the report's case. For an operation waiting behind a
+completed one on its set, with ``m_axi_arready`` high and no read of another
+operation leaving in between, the turnaround from the completing handshake h
+(B for a write, R otherwise) never exceeded 8 cycles plus the number of R and B
+handshakes of other operations in [h - 7, h + 2]. That window is the smallest of
+that length for which C = 8 held in every sample (40,516 behind writes, 22,707
+behind other completions). Without other handshakes in the window the
+turnaround is 4 or 5 cycles after a B handshake and 5 or 6 after an R handshake.
+In the report's case the waiter's AR comes at b + 8 (b + 13 before).
+
+The bound rests on simulation, not on a proof. A backlog of written-line
+RELEASEs built up before h - 7 by a long B burst was not constructed on purpose,
+and the testbench checks the bound only in the report's case.
+
+Placement
+---------
+
+Synthesis of the repaired RTL gave 42,744 cells against 40,528 (10,710
+flip-flops against 10,353; the queue is 384 of them), and 42,775 after the
+write-enable change below. The floorplan derived its
+outline from 52% utilization and grew it to 268.38 x 178.74 um, over the die
+goal of 47,060 um². The outline is now fixed at the frozen 265.68 x 177.12 um,
+which puts the core utilization at 52.8% (``make check-floorplan``).
+
+The first placement of the repaired RTL (``make place``, 8 threads) reported::
+
+    worst slack max -1.50
+
+and a report on the same database with placement parasitics put 377 of the 454
+endpoints under 5 ps on the queue's flip-flops (worst -37.5 ps), from
+``u_compare.input_id_q`` through the compare start, the read grant and the push
+into every write enable. Every B completion now writes the slot at the write
+pointer, which is free, and only the pointer waits for the grant. The second
+placement::
+
+    worst slack max 3.99
+    tns max 0.00
+
+left 81 endpoints under 5 ps, none on the queue (completion queue 42, AR line
+register 39). The frozen RTL placed at +6.12 ps on the same flow.
