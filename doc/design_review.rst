@@ -6,6 +6,9 @@ working concrete cases through it, covering sizes and pin counts against the
 floorplan, timing budgets, clock and power plans, and the design's own hazards.
 Findings R1 to R10 come from that review, and the plan was corrected where a fix
 is given. Findings R11 to R15 come from a second reading of the specification.
+Findings R16 to R24 come from a review of the RTL repairs after freeze (RELEASE
+order, control load and snapshot after a fabric reset) against the plan and the
+interface.
 
 The review also recomputed these figures and found them to hold, namely the
 macro area of 13,853 um², the L outline (1.23 H², H about 178 um, inside corner
@@ -162,6 +165,87 @@ decision at about 620 ps with setup.
      - A fabric reset clears only ENABLE in the core at once. The AXI attributes
        are kept until no operation is in flight.
      - ``+test=fabric_reset``, ``+test=enable_between_beats``
+   * - R16
+     - The turnaround bound counted only the handshakes from 7 cycles before a
+       completion to 2 after it. Forty written lines alone on their sets, with
+       B handshakes at every edge and headers every 4 cycles to a held set,
+       leave RELEASEs waiting long before that window, since an INSERT takes
+       the decision stage first. A write completing 9 cycles after the last of
+       them got a turnaround of 11 cycles where the window allowed 8.
+     - moderate
+     - The interface's bound counts the backlog: the largest excess of other R
+       and B handshakes and of header handshakes over any span from k (at least
+       7) cycles before the completing handshake, less k - 7. It held in
+       168,055 samples of a stand-alone simulation, this case among them, and
+       rests on simulation, not on a proof.
+     - ``+test=same_line,release_order`` (one case); the stand-alone runs of
+       the run record "RTL repairs after freeze"
+   * - R17
+     - The plan did not say where a compare RELEASE waits while the line table
+       decides an INSERT or an older written line. With R beats at every edge
+       several compare RELEASEs become due while written lines go first.
+     - minor
+     - The RELEASE waits in the compare's decision register and the compare
+       waits behind it, so the R skid buffer fills and ``m_axi_rready`` falls.
+       The plan now says so.
+     - ``+test=latency`` (R beats bunched), ``+test=workload``
+   * - R18
+     - A set-index read refused by a compare start goes first in the next cycle
+       and can delay the next start, so a mismatch and a written line that
+       complete within two cycles of each other can leave in either order.
+     - moderate
+     - No change. The interface leaves the order of operations on different
+       sets free, and the testbench checks order within each set.
+     - every bench run (order per set)
+   * - R19
+     - After a fabric reset the resent control set carries AXI_ATTR's reset
+       value. When the core's attributes differ and operations are in flight,
+       headers wait for them, which the row "End of a fabric reset" did not
+       allow for.
+     - moderate
+     - The row states the wait.
+     - no bench run yet
+   * - R20
+     - A header taken at the edge at which a new AXI_ATTR value arrives could
+       be issued under either value, as far as the interface said.
+     - minor
+     - The core counts a header as in flight from its handshake, so it is
+       issued under the old value and the new one waits. The interface says so.
+     - no bench run yet
+   * - R21
+     - Nothing bounded the first fresh snapshot after a fabric reset, so a
+       design that never reloads would have met the text. Three sentences on
+       counters also ignored the fabric reset.
+     - moderate
+     - A read whose data phase ends at least 15 ``hclk`` plus 8 ``clk`` cycles
+       after ``hreset_n`` rises returns a snapshot taken after the reset
+       (derived from the handshake; 37.5 ns worst in 4,800 stand-alone trials).
+       The three sentences are corrected.
+     - ``+test=fabric_reset,snapshot_after_fabric_reset``, which failed on an
+       RTL that armed the reload 14 cycles late
+   * - R22
+     - The plan's crossing table called the control and snapshot transfers
+       toggle handshakes, where the design and the interface use four phases.
+     - minor
+     - The table says four-phase.
+     - ``+test=reset_minimum``, ``+test=core_reset``, ``+test=fabric_reset``
+   * - R23
+     - The fixed outline and the repaired RTL put the core utilization at 52.9%
+       against the plan's 52%, and the plan did not say what the die goal
+       bounds.
+     - moderate
+     - The plan states 52.8% at floorplan (the run of the repaired RTL), inside
+       the floorplan check's band of 2 points, with the outline fixed at freeze,
+       and that the die goal bounds the L's bounding box.
+     - ``make check-floorplan``
+   * - R24
+     - The pipeline model does not hold the RELEASE queue or the completion
+       order.
+     - minor
+     - None needed. The model offers the RELEASE of any completed entry in any
+       cycle in which no other waits, and the completion order only narrows that
+       choice. The plan lists this among the model's decisions.
+     - ``make model`` (the model is unchanged)
 
 Open points of the coverage above:
 
@@ -169,3 +253,6 @@ Open points of the coverage above:
   operation at the 248-cycle round trip, against 4.0. Every remaining header
   stall is a lack of free entries, since contention costs some operations one to
   three cycles that the full-rate stream cannot make up.
+* The turnaround bound of R16 is checked by the bench in one case only, and
+  its general form rests on stand-alone simulation.
+* R19 and R20 have no bench run yet.

@@ -552,8 +552,9 @@ last written on the fabric side, which the core may not have applied yet.
    * - CORE_IN_RESET
      - The core domain is in reset, as seen through a synchronizer on ``hclk``.
        It rises within 4 ``hclk`` cycles of ``rst_n`` falling, or of the fabric
-       leaving reset if that is later. The other fields and the counters then hold the last snapshot taken
-       before the core reset.
+       leaving reset if that is later. The other fields and the counters then
+       hold the last snapshot taken before the core reset, or 0 if a fabric
+       reset has cleared the copy since.
    * - IN_FLIGHT
      - Entries taken (0 to ``ENTRIES``). An entry enters the count two cycles
        after its header handshake and leaves it one cycle after it is free, so
@@ -582,9 +583,12 @@ field in one cycle, so the fields of one snapshot are consistent with each other
 A register read returns a snapshot that the core captured at most 18 ``hclk``
 cycles plus 16 ``clk`` cycles (about 60 ns) before the end of the read's data
 phase. A counter event is therefore visible to every read whose data phase ends
-that long or longer after it. Counters never appear to step back, except to 0
-after a core reset. A fabric reset clears the fabric's copy, so reads after it
-return 0 until the first snapshot taken after the reset has arrived.
+that long or longer after it, apart from the reads after a fabric reset below.
+Counters never appear to step back, except to 0 after a core reset or a fabric
+reset. A fabric reset clears the fabric's copy, so reads after it return 0 until
+the first snapshot taken after the reset has arrived. A read whose data phase
+ends at least 15 ``hclk`` cycles plus 8 ``clk`` cycles (about 45 ns) after
+``hreset_n`` rises returns such a snapshot.
 
 The bound follows from the loop, which is a four-phase handshake. Each of the
 four edges (request up, acknowledge up, request down, acknowledge down) crosses
@@ -604,7 +608,8 @@ that transfer has been acknowledged.
 * The core applies a new ENABLE at once.
 * The core applies a new AXI_ATTR value only when no operation is in flight.
   While the change waits, no header is accepted, so every operation is issued
-  with the attributes under which it was accepted.
+  with the attributes under which it was accepted. A header taken at the edge at
+  which the new value arrives is in flight under the old value.
 * A control set equal to the one applied changes nothing.
 
 After a write to CTRL that sets ENABLE, with no other control set in transit and
@@ -649,10 +654,15 @@ Operations on one line complete one round trip apart, plus a turnaround from the
 handshake that completes the first (its B handshake when it writes, its R
 handshake otherwise) to the AR handshake of the operation waiting behind it.
 With ``m_axi_arready`` high and no read of another operation leaving between
-them, the turnaround is at most 8 cycles plus one for each R or B handshake of
-another operation from 7 cycles before that handshake to 2 cycles after it.
-Without contention it is 5 cycles after a B handshake, or 4 when the waiting
-operation is the last header accepted, and one cycle more after an R handshake.
+them, the turnaround is at most 8 cycles plus a backlog term. For each span that
+starts k cycles before that handshake (k at least 7), count the R and B
+handshakes of other operations from the span's start to 2 cycles after the
+handshake, and the header handshakes from the span's start to the handshake,
+and subtract k - 7. The backlog term is the largest of these counts, and never
+less than 0. It exists because the line table decides RELEASEs one a cycle in
+completion order, and an INSERT before them. Without contention the turnaround
+is 5 cycles after a B handshake, or 4 when the waiting operation is the last
+header accepted, and one cycle more after an R handshake.
 
 The read-to-write latency runs from the R handshake edge to the W handshake
 edge of the same operation, with ``m_axi_wready`` high. It is 5 cycles with the
@@ -738,7 +748,8 @@ resource shared by the two clock domains. The outcome in each case follows.
        meanwhile, so operations in flight keep the attributes they were
        accepted with.
    * - AHB access to core-side state during a core reset
-     - Reads return the last snapshot with CORE_IN_RESET set. Writes are kept in
+     - Reads return the last snapshot (0 after a fabric reset) with
+       CORE_IN_RESET set. Writes are kept in
        the fabric registers and sent to the core after the core reset ends.
 
 Resets
@@ -822,7 +833,10 @@ for at least 1 ``hclk`` cycle and 5 ``clk`` cycles less 1 ``hclk`` cycle.
    * - End of a fabric reset
      - ENABLE stays 0 until software writes it. The first header offered is
        accepted within 4 ``hclk`` cycles plus 10 ``clk`` cycles of the end of
-       that write's data phase (control transfer above).
+       that write's data phase (control transfer above). When the core's AXI
+       attributes differ from AXI_ATTR's reset value, the set resent after the
+       reset changes them, so headers also wait until no operation from before
+       the reset is in flight.
    * - AHB transfer in the first cycle after ``hreset_n`` rises
      - A transfer whose address phase ends at the first ``hclk`` edge after
        ``hreset_n`` rises is captured. ``ahb_readyout`` stays low until the

@@ -88,8 +88,10 @@ An operation passes through these steps.
    only steers the write valid, the status and the entry state.
 #. A match goes to write issue, which sends AW and W with the byte enables as
    strobes. A mismatch or a read error completes at the compare decision and
-   sends its RELEASE at once, with the set index that the compare read with the
-   line copy. A written line completes in the cycle after its B handshake, and
+   sends its RELEASE with the set index that the compare read with the line
+   copy. While the line table decides an INSERT or an older written line, the
+   RELEASE waits in the compare's decision register, and the compare waits
+   behind it. A written line completes in the cycle after its B handshake, and
    its RELEASE reads the set index from the third metadata macro.
 #. The completion is pushed on the completion queue, or passes straight to the
    response when the queue is empty. At the RELEASE a waiting successor becomes
@@ -361,8 +363,9 @@ The turnaround between operations on one line runs from the completing
 handshake of the first to the waiter's AR handshake. Without contention it is 5
 cycles after a B handshake, or 4 when the waiter is the last header accepted,
 and one cycle more after an R handshake. Because RELEASEs keep completion order,
-only the completions around it add to it, one cycle each, as the interface
-states under Throughput and latency.
+each RELEASE still waiting ahead of the first operation's, and each INSERT
+decided meanwhile, adds a cycle, however long ago the backlog began. The
+interface states the bound in port terms under Throughput and latency.
 
 Floorplan
 ---------
@@ -389,8 +392,10 @@ also closed by obstructions on every layer, because the router sees the die's
 bounding box. At RTL freeze the synthesized cell area of 5,266 um² gave an
 outline of 265.7 by 177.1 um with the inside corner at (159.3, 97.2), and the
 outline has been fixed since then (``outline_height`` in the flow settings).
-The RTL repairs after freeze raised the cell area to 5,536 um², so the core
-utilization at floorplan is now 52.9% (``make floorplan``).
+The RTL repairs after freeze raised the cell area to 5,518 um², so the core
+utilization at floorplan is now 52.8% (``make floorplan``), inside the floorplan
+check's band of 2 points. The specification's die goal of 47,060 um² bounds the
+L's bounding box.
 
 Pins
 ~~~~
@@ -553,10 +558,10 @@ qualified by a synchronized request and acknowledge:
      - form
    * - control set (ENABLE, AXI_ATTR)
      - hclk to clk
-     - held data, toggle request and acknowledge
+     - held data, four-phase request and acknowledge
    * - STATUS and counter snapshot
      - clk to hclk
-     - held data, toggle request and acknowledge
+     - held data, four-phase request and acknowledge
    * - fabric reset state
      - hclk to clk
      - ``cwe_sync``
@@ -954,6 +959,8 @@ The pipeline model rests on these decisions, which the RTL follows.
 * A RELEASE forwards only its valid-bit change.
 * The registered chain update is bypassed into a RELEASE in the following cycle.
 * An entry is freed only after both its response read and its RELEASE decision.
+* The RELEASE of any completed entry may be offered in any cycle in which no
+  other RELEASE waits. The RTL's completion order only narrows that choice.
 
 RTL freeze
 ----------
@@ -966,3 +973,8 @@ already known: the enable of the transport capture gate in ``cwe_ingress`` is
 clock gate whose clock comes early, and the global-route repair left it at
 -46 ps. The ready flip-flop alone would serve as that enable, because the
 capture register is read only in the cycle after a transfer.
+
+The RTL has changed once since freeze, at commit 09060d1, for three testbench
+cases that failed on the frozen RTL (``release_order``, ``control_reload`` and
+``snapshot_after_fabric_reset``). The run record "RTL repairs after freeze"
+gives the causes and the runs.

@@ -73,21 +73,51 @@ Turnaround bound
 ----------------
 
 The interface's turnaround sentence was measured on the repaired RTL with a
-stand-alone stimulus outside the repository (Verilator 5.046): 444 random runs
-of 4,000 operations (R and B returns held and released in bursts, read errors,
-gaps between headers) and the report's case. For an operation waiting behind a
-completed one on its set, with ``m_axi_arready`` high and no read of another
-operation leaving in between, the turnaround from the completing handshake h
-(B for a write, R otherwise) never exceeded 8 cycles plus the number of R and B
-handshakes of other operations in [h - 7, h + 2]. That window is the smallest of
-that length for which C = 8 held in every sample (40,516 behind writes, 22,707
-behind other completions). Without other handshakes in the window the
-turnaround is 4 or 5 cycles after a B handshake and 5 or 6 after an R handshake.
-In the report's case the waiter's AR comes at b + 8 (b + 13 before).
+stand-alone stimulus outside the repository (Verilator 5.046). For an operation
+waiting behind a completed one on its set, with ``m_axi_arready`` high and no
+read of another operation leaving in between, the turnaround is taken from the
+completing handshake h (B for a write, R otherwise).
 
-The bound rests on simulation, not on a proof. A backlog of written-line
-RELEASEs built up before h - 7 by a long B burst was not constructed on purpose,
-and the testbench checks the bound only in the report's case.
+A first rule, at most 8 cycles plus one per R or B handshake of another
+operation in [h - 7, h + 2], held in 444 random runs of 4,000 operations (R and
+B returns held and released in bursts, read errors, gaps between headers). A
+review of the change then built a case that breaks it: forty written lines
+alone on their sets with B handshakes at every edge, and headers every 4 cycles
+to a held set, leave RELEASEs waiting from long before the window, because an
+INSERT takes the decision stage first. The stimulus reproduced it::
+
+    review case: T's B at edge 48, V's AR at 59, turnaround 11 (rule allows 8)
+
+The interface now counts the backlog: at most 8 cycles plus the largest excess,
+over any span from k >= 7 cycles before h, of other R and B handshakes up to
+h + 2 and header handshakes up to h, less k - 7. It held in all 168,055 samples
+(the 444 runs again, 240 runs with long B bursts and headers at full rate, 220
+runs of the first configurations on the final RTL, and 84 variants of the
+review case). Without headers counted it needs 12 cycles instead of 8. The
+tightest sample meets the bound exactly (turnaround 14, term 6, after an R
+handshake). Without other handshakes the turnaround is 4 or 5 cycles after a B
+handshake and 5 or 6 after an R handshake, and in the report's case the waiter's
+AR comes at b + 8 (b + 13 before).
+
+The bound rests on simulation, not on a proof, and the testbench checks it only
+in the report's case.
+
+Snapshot after a fabric reset
+-----------------------------
+
+The review also found no bound on the first fresh snapshot after a fabric
+reset. The handshake gives 15 ``hclk`` plus 8 ``clk`` cycles (45.0 ns) from
+``hreset_n`` rising to the end of a read that returns a snapshot taken after
+the reset: 2 ``hclk`` to leave reset, 3 to acknowledge the old request, 4
+``clk`` for the core to lower it, 4 ``hclk`` to see it low and arm, 4 ``clk``
+for a new capture, 4 ``hclk`` to load it and 2 for the read. In 4,800
+stand-alone trials (reset lengths of 1 to 100 ``hclk`` cycles, every phase of
+both clocks and of the handshake) the worst was 37.5 ns, and no snapshot from
+before the reset was loaded. ``+test=snapshot_after_fabric_reset`` now checks
+the bound on every read. On an RTL that arms the reload 14 cycles late it
+failed::
+
+    snapshot_after_fabric_reset: OPS_MISMATCHED reads 0 46.2 ns after hreset_n rose, expected a snapshot taken after the reset, at least 190
 
 Placement
 ---------

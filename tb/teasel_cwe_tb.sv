@@ -40,6 +40,11 @@ module teasel_cwe_tb;
     return 18.0 * fabric_period_ns + 16.0 * period_ns;
   endfunction
 
+  // first snapshot taken after a fabric reset, from hreset_n rising
+  function automatic real snapshot_reload_ns();
+    return 15.0 * fabric_period_ns + 8.0 * period_ns;
+  endfunction
+
   // LINE SELECTION
   localparam int DISTINCT_SETS = 0;
   localparam int LINE_POOL = 1;
@@ -1951,6 +1956,10 @@ module teasel_cwe_tb;
       if (value != 0 && (value < low || value > high))
         reference.fail($sformatf("snapshot_after_fabric_reset: %s reads %0d %0.1f ns after hreset_n rose, expected 0 or %0d to %0d",
                                  names[i % 3], value, end_time - released, low, high));
+      // a snapshot taken after the reset holds every event before the rise
+      if (end_time - released >= snapshot_reload_ns() && value < count_before(kind, released))
+        reference.fail($sformatf("snapshot_after_fabric_reset: %s reads %0d %0.1f ns after hreset_n rose, expected a snapshot taken after the reset, at least %0d",
+                                 names[i % 3], value, end_time - released, count_before(kind, released)));
     end
 
     // back to the programmed state
