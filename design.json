@@ -58,13 +58,13 @@
       "+test=workload",
       "+test=workload_at_bound",
       "+test=latency",
-      "+test=same_line,release_order",
+      "+test=same_line,release_order,release_backlog",
       "+test=set_conflict",
       "+test=throttle +seed=1",
       "+test=entries_full",
-      "+test=enable_between_beats",
+      "+test=enable_between_beats,attribute_arrival",
       "+test=core_reset",
-      "+test=fabric_reset,snapshot_after_fabric_reset",
+      "+test=fabric_reset,snapshot_after_fabric_reset,attributes_after_fabric_reset",
       "+test=reset_minimum",
       "+test=registers,control_reload"
     ]

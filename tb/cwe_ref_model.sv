@@ -124,6 +124,7 @@ package cwe_ref_model;
     bit [11:0] write_attributes;
     cwe_operation previous;
     cwe_operation next;
+    cwe_operation waited_behind;             // last operation on the set when accepted
 
     function new();
     endfunction
@@ -276,6 +277,8 @@ package cwe_ref_model;
       last_accepted = operation;
       if (operation.writes && !operation.write_error)
         image[operation.line] = operation.merged;
+      if (set_order[operation.set].size() > 0)
+        operation.waited_behind = set_order[operation.set][$];
       set_order[operation.set].push_back(operation);
       set_history[operation.set].push_back(operation);
       if (set_history[operation.set].size() > 80)

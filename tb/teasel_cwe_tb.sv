@@ -207,6 +207,25 @@ module teasel_cwe_tb;
   real response_times[4][$];
   bit [31:0] counter_seen[bit [11:0]];
 
+  // TURNAROUND MONITOR
+  typedef struct {
+    cwe_operation waiter;
+    cwe_operation previous;
+    longint completion;
+  } turnaround_sample;
+
+  bit header_handshake = 0;
+  longint history_base = 0;                 // cycle of the first history entry
+  longint handshake_sum[$];                 // R and B handshakes up to each cycle
+  longint header_sum[$];                    // header handshakes up to each cycle
+  longint span_start[$];                    // handshakes and headers up to each cycle, less its cycle
+  longint span_start_min[$];                // running minimum of span_start
+  turnaround_sample turnaround_due[$];
+  longint last_read_address = -1;
+  longint last_arready_low = 0;
+  int turnaround_samples = 0;
+  longint turnaround_over_backlog_max = -1000;
+
   function automatic string fixed(real value);
     return $sformatf("%0.3f", value);
   endfunction
@@ -343,6 +362,7 @@ module teasel_cwe_tb;
           response_times[i].delete();
         accept_times.delete();
       end
+      clear_turnaround_history();
       last_progress = cycle;
     end
     else begin
@@ -382,6 +402,7 @@ module teasel_cwe_tb;
         last_progress = cycle;
       check_attributes_held();
       sample_response();
+      monitor_turnaround();
       reference.classify(cycle);
       if (presented == null)
         if (reference.outstanding() == 0)
@@ -430,6 +451,7 @@ module teasel_cwe_tb;
 
   function automatic void sample_transport();
     beat_taken = 0;
+    header_handshake = 0;
     if (!(req_valid && req_ready)) begin
       if (req_valid && beat != 0 && req_ready !== 1'b1)
         reference.fail($sformatf("beat %0d of %s refused after its header was accepted (%0d operations outstanding)",
@@ -442,6 +464,7 @@ module teasel_cwe_tb;
     beat_taken = 1;
     last_progress = cycle;
     if (beat == 0) begin
+      header_handshake = 1;
       if (headers_blocked_from >= 0.0 && $realtime > headers_blocked_from)
         reference.fail($sformatf("header of %s accepted %0.1f ns after it had to be held", reference.describe(presented),
                                  $realtime - headers_blocked_from));
@@ -485,6 +508,111 @@ module teasel_cwe_tb;
       response_times[rsp_status].push_back($realtime);
       last_progress = cycle;
     end
+  endfunction
+
+  // TURNAROUND BOUND
+
+  function automatic void clear_turnaround_history();
+    handshake_sum.delete();
+    header_sum.delete();
+    span_start.delete();
+    span_start_min.delete();
+    turnaround_due.delete();
+    last_read_address = -1;
+  endfunction
+
+  // Span sums for a cycle u at or after history_base - 1, where every sum is 0.
+  function automatic longint span_value(longint u);
+    return u < history_base ? -history_base : span_start[u - history_base];
+  endfunction
+
+  function automatic longint span_minimum(longint u);
+    return u < history_base ? -history_base : span_start_min[u - history_base];
+  endfunction
+
+  function automatic longint handshakes_to(longint u);
+    return u < history_base ? 0 : handshake_sum[u - history_base];
+  endfunction
+
+  function automatic longint headers_to(longint u);
+    return u < history_base ? 0 : header_sum[u - history_base];
+  endfunction
+
+  // Records this cycle's handshakes, takes each AR of an operation that waited
+  // behind another one on its set, and judges the samples whose window has closed.
+  function automatic void monitor_turnaround();
+    longint handshakes = (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1) + (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1);
+    longint previous_read = last_read_address;
+    longint value;
+
+    // history
+    if (span_start.size() == 0)
+      history_base = cycle;
+    handshake_sum.push_back(handshakes_to(cycle - 1) + handshakes);
+    header_sum.push_back(headers_to(cycle - 1) + header_handshake);
+    value = handshake_sum[$] + header_sum[$] - (cycle + 1);
+    span_start.push_back(value);
+    span_start_min.push_back(value < span_minimum(cycle - 1) ? value : span_minimum(cycle - 1));
+    if (m_axi_arready !== 1'b1)
+      last_arready_low = cycle;
+
+    // read address of a waiting operation
+    if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
+      cwe_operation waiter = m_axi_arid < 64 ? reference.by_id[m_axi_arid] : null;
+      bit known = waiter != null;
+      last_read_address = cycle;
+      if (known && waiter.ar_cycle == cycle) begin
+        cwe_operation previous = waiter.waited_behind;
+        bit waited = previous != null;
+        if (waited) begin
+          longint completion = previous.writes ? previous.b_cycle : previous.r_cycle;
+          if (completion >= waiter.accept_cycle && completion < cycle && completion >= history_base
+              && previous_read <= completion && last_arready_low <= completion)
+            turnaround_due.push_back('{waiter, previous, completion});
+        end
+      end
+    end
+
+    while (turnaround_due.size() > 0 && turnaround_due[0].completion + 2 <= cycle)
+      judge_turnaround(turnaround_due.pop_front());
+  endfunction
+
+  // The span from t to h + 2 counts the R and B handshakes of other operations
+  // and the headers from t to h. With D(u) the handshakes and headers up to u
+  // less u + 1, its count less k - 7 is K - D(t - 1), where K depends on h only.
+  function automatic void judge_turnaround(turnaround_sample sample);
+    cwe_operation waiter = sample.waiter;
+    cwe_operation previous = sample.previous;
+    longint h = sample.completion;
+    longint own = 1;
+    longint total;
+    longint backlog;
+    longint turnaround = waiter.ar_cycle - h;
+    longint last_start = h - 8;
+    if (waiter.r_cycle >= 0 && waiter.r_cycle <= h + 2)
+      own++;
+    if (waiter.b_cycle >= 0 && waiter.b_cycle <= h + 2)
+      own++;
+    total = handshakes_to(h + 2) + headers_to(h) - h + 7 - own;
+    if (previous.writes) begin
+      // spans that hold the previous operation's own R handshake
+      longint split = previous.r_cycle - 1 < last_start ? previous.r_cycle - 1 : last_start;
+      backlog = total - 1 - span_minimum(split);
+      for (longint u = split + 1; u <= last_start; u++)
+        if (total - span_value(u) > backlog)
+          backlog = total - span_value(u);
+    end
+    else
+      backlog = total - span_minimum(last_start);
+    if (backlog < 0)
+      backlog = 0;
+    turnaround_samples++;
+    if (turnaround - backlog > turnaround_over_backlog_max)
+      turnaround_over_backlog_max = turnaround - backlog;
+    if (turnaround > turnaround_limit + backlog)
+      reference.fail($sformatf("turnaround: AR of %s at cycle %0d, %0d cycles after the %s handshake of %s at cycle %0d, bound %0d + backlog %0d",
+                               reference.describe(waiter), waiter.ar_cycle, turnaround, previous.writes ? "B" : "R",
+                               reference.describe(previous), h, turnaround_limit, backlog));
   endfunction
 
   // CORE DOMAIN DRIVE
@@ -1856,6 +1984,31 @@ module teasel_cwe_tb;
     check_counters("release order");
   endtask
 
+  // Mismatches on free sets return in consecutive cycles from about the B
+  // handshake of a written line, with a header for its set waiting behind it.
+  // Their RELEASEs completed later, so the written line's goes first and the
+  // waiter's turnaround is judged by the general turnaround bound. The burst
+  // is moved over a few cycles around the B handshake from round to round.
+  task automatic run_release_backlog();
+    int burst = 20;
+    int samples = turnaround_samples;
+    bit [7:0] written_set = 8'h69;
+    plain_traffic();
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 1;
+    for (int offset = -6; offset <= 6; offset += 2) begin
+      for (int i = 1; i <= burst; i++)
+        plans.push_back('{line_in_set(8'(i + 16)), 0, 111 + offset - 3 * i, 1});
+      plans.push_back('{line_in_set(written_set), 1, 20, 1});
+      plans.push_back('{line_in_set(written_set), -1, 20, 1});
+      send(burst + 2);
+      drain("release backlog");
+    end
+    if (turnaround_samples - samples < 7)
+      reference.fail($sformatf("release_backlog: %0d turnaround samples", turnaround_samples - samples));
+    check_counters("release backlog");
+  endtask
+
   // Rewriting CTRL with the ENABLE already applied must leave a full-rate
   // stream untouched.
   task automatic run_control_reload();
@@ -1974,10 +2127,169 @@ module teasel_cwe_tb;
     check_counters("snapshot after fabric reset");
   endtask
 
+  // Non-zero attributes are applied and reads are long when the fabric reset
+  // falls. The set resent after the reset carries AXI_ATTR's reset value, so
+  // once software sets ENABLE again the next header waits for every operation
+  // from before the reset and is issued with the reset-value attributes.
+  task automatic run_attributes_after_fabric_reset();
+    bit [31:0] value;
+    plain_traffic();
+    memory.read_latency_min = 150;
+    memory.read_latency_max = 300;
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 20;
+    memory.reorder = 1;
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] attributes = (32'(random.next()) & AXI_ATTR_MASK) | 32'h0010_0001;
+      int first;
+      int after;
+      int waiting = 0;
+      longint last_completion = -1;
+
+      // attributes applied with the engine idle
+      program_attributes(attributes);
+      wait_ns(header_bound_ns() + transit_ns());
+      reference.known_attributes = attributes;
+      reference.attributes_known = 1;
+      first = accepted_operations.size();
+      send(100000);
+      core_cycles(200 + random.below(100));
+
+      // reset in mid-traffic, the header at the pin still offered
+      assert_fabric_reset_at_random_phase();
+      headers_blocked_from = $realtime + 4.0 * period_ns;
+      operations_left = 0;
+      repeat (3 + random.below(4))
+        @(posedge hclk);
+      reference.known_attributes = 0;
+      after = accepted_operations.size();
+      send(40);
+      if (round == 0)
+        release_fabric_with(1, CTRL_ADDRESS, 1, value);
+      else begin
+        fabric_release_request = 1;
+        repeat (4 + random.below(8))
+          @(posedge hclk);
+        ahb_write_register(CTRL_ADDRESS, 1);
+      end
+      headers_blocked_from = -1.0;
+      for (int i = first; i < after; i++)
+        if (accepted_operations[i].final_cycle < 0)
+          waiting++;
+      if (waiting == 0)
+        reference.fail("attributes_after_fabric_reset: no operation from before the reset in flight when ENABLE was set");
+      drain("attributes after fabric reset");
+
+      // headers only after the last operation from before the reset completed
+      for (int i = first; i < after; i++)
+        if (accepted_operations[i].final_cycle > last_completion)
+          last_completion = accepted_operations[i].final_cycle;
+      if (accepted_operations.size() <= after)
+        reference.fail("attributes_after_fabric_reset: no header accepted after ENABLE was set");
+      else if (accepted_operations[after].accept_cycle <= last_completion)
+        reference.fail($sformatf("attributes_after_fabric_reset: header of %s accepted at cycle %0d while operations from before the reset were in flight (last completion at cycle %0d)",
+                                 reference.describe(accepted_operations[after]), accepted_operations[after].accept_cycle,
+                                 last_completion));
+      for (int i = after; i < accepted_operations.size(); i++) begin
+        cwe_operation operation = accepted_operations[i];
+        if (operation.read_attributes != 0 || (operation.aw_cycle >= 0 && operation.write_attributes != 0))
+          reference.fail($sformatf("attributes_after_fabric_reset: %s issued with AR %03h AW %03h after the reset, expected 0",
+                                   reference.describe(operation), operation.read_attributes, operation.write_attributes));
+      end
+      expect_register(AXI_ATTR_ADDRESS, 0, "AXI_ATTR after fabric reset");
+    end
+    check_counters("attributes after fabric reset");
+  endtask
+
+  // A CTRL write that clears ENABLE and an AXI_ATTR write both land while an
+  // equal control set is in transit, so one set brings both. Headers stop at
+  // the edge at which it arrives, so every header taken before was taken at or
+  // before that edge and must be issued with the old attributes. The headers
+  // start at a full-rate stream from an idle engine, at every clk offset from
+  // the writes, and the hclk phase drifts from trial to trial.
+  task automatic run_attribute_arrival();
+    int taken = 0;
+    int held = 0;
+    plain_traffic();
+    memory.read_latency_min = 2;
+    memory.read_latency_max = 10;
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 4;
+    match_percent = 60;
+    for (int trial = 0; trial < 160; trial++) begin
+      bit [31:0] old_attributes = reference.known_attributes;
+      bit [31:0] new_attributes = (old_attributes ^ (trial % 2 ? 32'h0a5b_0c3d : 32'h0524_0a42)) & AXI_ATTR_MASK;
+      int offset = trial % 40;
+      int first;
+      int numbers[3];
+      real disabled_at;
+
+      // writes queued together, headers offered from the chosen clk edge
+      wait_outstanding_zero();
+      core_cycles(trial % 3);
+      #(0.1 * (trial % 7));
+      first = accepted_operations.size();
+      foreach (numbers[i])
+        numbers[i] = ahb_number + i;
+      ahb_queue.push_back('{numbers[0], 1'b1, 1'b1, CTRL_ADDRESS, 3'd2, 2'b10, 32'd1});
+      ahb_queue.push_back('{numbers[1], 1'b1, 1'b1, CTRL_ADDRESS, 3'd2, 2'b10, 32'd0});
+      ahb_queue.push_back('{numbers[2], 1'b1, 1'b1, AXI_ATTR_ADDRESS, 3'd2, 2'b10, new_attributes});
+      ahb_number += 3;
+      reference.note_attributes(new_attributes);
+      core_cycles(offset);
+      send(8);
+      while (!ahb_results.exists(numbers[2]))
+        @(posedge hclk);
+      disabled_at = ahb_end_time[numbers[1]];
+      headers_blocked_from = disabled_at + header_bound_ns() + transit_ns();
+      wait_ns(headers_blocked_from - $realtime + period_ns);
+      operations_left = 0;
+      wait_outstanding_zero();
+
+      // taken before the stop, so under the old value
+      if (accepted_operations.size() > first)
+        taken++;
+      else
+        held++;
+      for (int i = first; i < accepted_operations.size(); i++) begin
+        cwe_operation operation = accepted_operations[i];
+        if (operation.read_attributes != old_attributes[11:0]
+            || (operation.aw_cycle >= 0 && operation.write_attributes != old_attributes[27:16]))
+          reference.fail($sformatf("attribute_arrival: %s accepted at cycle %0d before ENABLE was cleared, issued with AR %03h AW %03h, expected %03h %03h",
+                                   reference.describe(operation), operation.accept_cycle, operation.read_attributes,
+                                   operation.write_attributes, old_attributes[11:0], old_attributes[27:16]));
+      end
+
+      // the new value once nothing is in flight
+      reference.known_attributes = new_attributes;
+      headers_blocked_from = -1.0;
+      first = accepted_operations.size();
+      if (presented == null)
+        send(1);
+      enable_with_deadline("ENABLE set after an attribute change");
+      wait_outstanding_zero();
+      if (accepted_operations.size() <= first)
+        reference.fail("attribute_arrival: no header accepted after ENABLE was set again");
+      else if (accepted_operations[first].read_attributes != new_attributes[11:0])
+        reference.fail($sformatf("attribute_arrival: %s issued with AR %03h after the change, expected %03h",
+                                 reference.describe(accepted_operations[first]), accepted_operations[first].read_attributes,
+                                 new_attributes[11:0]));
+    end
+    $display("FIGURE attribute_arrival_trials_taken %0d", taken);
+    $display("FIGURE attribute_arrival_trials_held %0d", held);
+    if (taken == 0 || held == 0)
+      reference.fail("attribute_arrival: the offsets did not reach both sides of the stop");
+    check_counters("attribute arrival");
+  endtask
+
   // MAIN
 
   function automatic void finish_test();
     $display("FIGURE operations %0d", reference.total_responses);
+    if (turnaround_samples > 0) begin
+      $display("FIGURE turnaround_samples %0d", turnaround_samples);
+      $display("FIGURE turnaround_over_backlog_max %0d", turnaround_over_backlog_max);
+    end
     if (reference.errors == 0)
       $display("BENCH PASS");
     else
@@ -2005,8 +2317,11 @@ module teasel_cwe_tb;
       "reset_minimum": run_reset_minimum();
       "registers": run_registers();
       "release_order": run_release_order();
+      "release_backlog": run_release_backlog();
       "control_reload": run_control_reload();
       "snapshot_after_fabric_reset": run_snapshot_after_fabric_reset();
+      "attributes_after_fabric_reset": run_attributes_after_fabric_reset();
+      "attribute_arrival": run_attribute_arrival();
       default: reference.fail({"unknown test ", name});
     endcase
   endtask
