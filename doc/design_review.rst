@@ -178,8 +178,8 @@ decision at about 620 ps with setup.
        7) cycles before the completing handshake, less k - 7. It held in
        168,055 samples of a stand-alone simulation, this case among them, and
        rests on simulation, not on a proof.
-     - ``+test=same_line,release_order`` (one case); the stand-alone runs of
-       the run record "RTL repairs after freeze"
+     - a bench monitor of the bound on every waiting operation's AR in every
+       run, and ``+test=same_line,release_order,release_backlog``
    * - R17
      - The plan did not say where a compare RELEASE waits while the line table
        decides an INSERT or an older written line. With R beats at every edge
@@ -204,14 +204,14 @@ decision at about 620 ps with setup.
        allow for.
      - moderate
      - The row states the wait.
-     - no bench run yet
+     - ``+test=fabric_reset,snapshot_after_fabric_reset,attributes_after_fabric_reset``
    * - R20
      - A header taken at the edge at which a new AXI_ATTR value arrives could
        be issued under either value, as far as the interface said.
      - minor
      - The core counts a header as in flight from its handshake, so it is
        issued under the old value and the new one waits. The interface says so.
-     - no bench run yet
+     - ``+test=enable_between_beats,attribute_arrival``
    * - R21
      - Nothing bounded the first fresh snapshot after a fabric reset, so a
        design that never reloads would have met the text. Three sentences on
@@ -253,6 +253,6 @@ Open points of the coverage above:
   operation at the 248-cycle round trip, against 4.0. Every remaining header
   stall is a lack of free entries, since contention costs some operations one to
   three cycles that the full-rate stream cannot make up.
-* The turnaround bound of R16 is checked by the bench in one case only, and
-  its general form rests on stand-alone simulation.
-* R19 and R20 have no bench run yet.
+* The turnaround bound of R16 rests on simulation, not on a proof. The bench
+  monitor judges only operations whose header came before the completing
+  handshake.

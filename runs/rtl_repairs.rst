@@ -99,8 +99,15 @@ handshake). Without other handshakes the turnaround is 4 or 5 cycles after a B
 handshake and 5 or 6 after an R handshake, and in the report's case the waiter's
 AR comes at b + 8 (b + 13 before).
 
-The bound rests on simulation, not on a proof, and the testbench checks it only
-in the report's case.
+The bound rests on simulation, not on a proof. The testbench now checks it at
+the AR of every operation that waited behind another on its set, with its header
+before the completing handshake, in every run. In the bench runs of commit
+03e92cd the largest turnaround less the backlog term was 6 (1,480 samples over
+seven runs), and a new case, ``release_backlog``, returns 20 mismatches in
+consecutive cycles around a written line's B handshake. With the frozen RTL's
+RELEASE picking that case failed::
+
+    turnaround: AR of tag 0115 ... set 69 at cycle 375, 21 cycles after the B handshake of tag 0114 ... at cycle 354, bound 8 + backlog 7
 
 Snapshot after a fabric reset
 -----------------------------
