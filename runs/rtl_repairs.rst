@@ -102,8 +102,8 @@ AR comes at b + 8 (b + 13 before).
 The bound rests on simulation, not on a proof. The testbench now checks it at
 the AR of every operation that waited behind another on its set, with its header
 before the completing handshake, in every run. In the bench runs of commit
-03e92cd the largest turnaround less the backlog term was 6 (1,480 samples over
-seven runs), and a new case, ``release_backlog``, returns 20 mismatches in
+03e92cd the largest turnaround less the backlog term was 6 (1,680 samples over
+eight runs), and a new case, ``release_backlog``, returns 20 mismatches in
 consecutive cycles around a written line's B handshake. With the frozen RTL's
 RELEASE picking that case failed::
 
