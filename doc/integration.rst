@@ -376,12 +376,17 @@ These are not measured yet:
   window
 * a capture mode: no capture SDC and no test patterns exist
 
+The layout figures in these notes are those of the frozen RTL. The RTL
+repaired after freeze has not been laid out to sign-off yet (run record Sign-off
+runs, section Clean run of the repaired RTL), so its views do not exist, and
+every figure below will be measured again on it.
+
 This is measured and still misses the specification, on both revisions (the
 run records Sign-off, section Hold margin, and ECO for the revised pin plan):
-the rate at the round-trip bound (4.010 cycles per operation against 4.0).
-Setup, hold, slew, capacitance and fanout pass at every corner, with margins
-that rest on the macros' typical-only views (estimates): setup +7.19 ps at SS
-on the base.
+the rate at the round-trip bound (4.010 cycles per operation against 4.0 on the
+frozen RTL, 4.009 on the repaired RTL). Setup, hold, slew, capacitance and
+fanout pass at every corner, with margins that rest on the macros' typical-only
+views (estimates): setup +7.19 ps at SS on the base.
 
 Hold keeps at least 6 ps at every corner and mode, a goal of both sign-off
 configurations, because flat timing at a top has read the hold inside an ASAP7
@@ -389,9 +394,9 @@ block 4 to 6 ps worse than the block timed alone (the sign-off command's notes
 on closing, ASAP7). The base holds +7.42 ps at FF, +13.77 ps at TT and
 +22.69 ps at SS. The ``route_hold`` stage gives the margin after the clock
 balance, with a delay cell on each endpoint under 8 ps at FF. The revision
-holds only +5.54 ps at FF, on one scan path in the entry control's completion
-queue that its route shortened, and is listed as missing the goal until the
-ECO gets a hold step of its own. The top should
+held only +5.54 ps at FF, on one scan path in the entry control's completion
+queue that its route shortened. The ECO's ``eco_hold`` stage now gives it the
+base's 8 ps target after its route, and has not run yet. The top should
 still time the block flat at FF, and the Liberty views carry the paths as they
 are.
 

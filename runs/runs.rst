@@ -391,3 +391,30 @@ Runs
      - not routed
      - 21,339 with macros
      - ``rtl_repairs.rst``
+   * - clean ``make signoff`` of the repaired RTL (commit 64a57b0, moved to e770116), stopped in route_repair
+     - detailed route and its extraction
+     - -659.8 (extracted, before repair)
+     - -540,074
+     - -315.1
+     - 12 after the first global route, 136 after the second
+     - 5 router violations
+     - 21,914 with macros (global route stage)
+     - ``signoff.rst``
+   * - control: frozen RTL, first global route of the same stage on this machine
+     - global route, before repair
+     - -195.4
+     - -49,355
+     - -100.4
+     - 0 (8.5 min)
+     - not routed
+     - 21,492 with macros
+     - ``signoff.rst``
+   * - repaired RTL, central channel kept at 20% density by a placement blockage
+     - global placement, stopped
+     - -396.2 (placement estimate)
+     - -285,094
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - ``routing.rst``

@@ -722,3 +722,79 @@ flow, whose earlier stages differ from this flow's in comments, in shared
 procedures and in one detail of legalization (``route_repair`` now unlocks only
 the cells that it locked). One ``make signoff`` from a clean checkout of this flow has
 not been run, and no release was made from it.
+
+Clean run of the repaired RTL, stopped at the route repair
+----------------------------------------------------------
+
+``make signoff`` ran from a fresh clone of commit 64a57b0 with an empty build
+folder. During the run the clone was moved forward to commit e770116, which
+changed only documents, the testbench and ``signoff/pending``, so no stage
+input changed. It was stopped after 2 h 44 min, in ``route_repair``, because
+the route did not converge. Stage wall times (8 threads, 12 for the detailed
+route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+     - result
+   * - synth, floorplan, pdn, scan
+     - 34, 17, 47, 13
+     - 42,775 cells; outline 265.68 x 177.12 um, 52.8% of the core L
+   * - global_place, stitch, place
+     - 169, 14, 144
+     - placed WNS +3.99 ps
+   * - cts, cts_repair
+     - 60, 288
+     - clk registers 346.8 to 410.2 ps; WNS -15.32 ps
+   * - global_route
+     - 6,280
+     - overflow 12 after 40 extra iterations, 136 after the repair and the
+       second route; WNS -758.77 ps on its estimate
+   * - detail_route, route_extract
+     - 2,198, 36
+     - 5 router violations
+   * - route_repair
+     - stopped
+     -
+
+The commit 464dcf3 flow's clean run on the frozen RTL took 2,119 s for the
+global route stage and ended with no overflow. On the extracted detailed route
+of the repaired RTL, before any repair::
+
+    worst slack max -659.80
+    worst slack min -315.06
+    tns max -540074.44
+    endpoints failing setup: 3045
+
+    Clock clk
+     742.22 source latency u_entry_ctrl.rows_ready_q[10]_reg/CLK ^
+    -264.58 target latency u_compare.u_skid_gate.u_icg_clone_32/CLK ^
+
+The clock tree had spread from 346.8 to 410.2 ps at the tree stage to 742 ps.
+The branch ``clknet_2_1_0_clk`` (18 loads from (88.8, 97.1) to the west strip)
+carries 93.4 fF of wire, and the wire from its driver to ``clkbuf_leaf_9_clk``
+takes about 450 ps. The signal paths fail the same way, on long routed wires.
+
+Diagnosis. The frozen RTL was taken through the same stages on this machine as
+a control (its placement from the same flow, tree and tree repair at 8
+threads, then the stage's first global route alone)::
+
+    frozen RTL:   overflow 0, 37.37% of the resource, 8.5 min, WNS -195.38 ps before repair
+    repaired RTL: overflow 12, 39.05% of the resource, 36.3 min, WNS -310.36 ps before repair
+
+so the repair itself, not the machine or the flow, brought the congestion.
+The placement puts the written-line RELEASE queue (384 flip-flops, a 64:1 read
+multiplexer and the write decode) in the central channel between the old-image
+macros, x 89 to 101 um and y 121 to 170 um (10% to 90% of its flip-flops). That
+channel also carries the pins of ``u_response.u_old_low``, whose pins face it,
+and the clock branch above. The estimated congestion (RUDY) of the two
+placements differs mainly there and in the gaps of the metadata column west of
+it.
+
+A first trial kept the channel at 20% density with a placement blockage: the
+global placement's estimate fell from -129.7 to -396.2 ps, since the old-image
+drivers need the channel too, and the trial was stopped. Trials that give the
+queue a region of its own follow in ``runs/routing.rst``. The repaired RTL has
+therefore not been laid out to sign-off, and no sign-off figure of it exists.

@@ -6,31 +6,33 @@ The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) in an L-shaped out
 
 ![Routed design](runs/routed.png)
 
-The picture (`make picture`, drawn from the final database of the commit 464dcf3 flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7.
+The picture (`make picture`, drawn from the final database of the commit 464dcf3 flow on the frozen RTL) shows the macros in amber, the logic cells in grey and the signal wiring up to M7.
 
 ## Targets and results
 
-The design is **not signed off**. The base ends **SIGNOFF OPEN** with one item open in `signoff/pending`, the rate goal. The revision ends **SIGNOFF FAIL** on the same goal and on its hold margin (+5.54 ps against the 6 ps goal), which was listed in `signoff/pending` after that run. The figures below come from stage-by-stage runs of the commit 464dcf3 flow on a kept build folder (`runs/signoff.rst`, section Hold margin); one `make signoff` from a clean checkout of this flow has not been run yet.
+The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and the bench, coverage and mutants pass on it. The repaired RTL has **not been laid out to sign-off**: its clean `make signoff` was stopped in the route repair stage, because the written-line RELEASE queue lands in the central channel between the old-image macros and the route left overflow there and clock branches up to 742 ps long (`runs/signoff.rst`, section "Clean run of the repaired RTL, stopped at the route repair"). The layout and sign-off figures below are therefore those of the **frozen RTL** (commit 464dcf3 flow, stage by stage on a kept build folder) and are not true of the repaired design.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 941 ps at SS, hold also at FF | setup +7.19 ps at SS, +98.40 ps at TT, +146.61 ps at FF; hold +7.42 ps at FF, +13.77 ps at TT, +22.69 ps at SS, in both modes (pass, estimates) | `signoff run --record`, commit 464dcf3 flow |
-| hold margin for flat timing at the top | at least 6 ps at every corner and mode (own goal) | +7.42 ps (pass) | as above |
-| rate at the round-trip bound | 4.0 cycles per operation | 4.010 (open, `runs/rate.rst`) | bench `+test=workload` in the same run, frozen RTL |
-| rate at a round trip of 4 x ENTRIES | reported only | 4.114 cycles per operation | as above |
-| last R beat to first W beat | at most 7 cycles | 5 (9 with R beats bunched) | as above |
-| coverage, mutants | 90% of lines and branches; 85% and 70% caught | 100% and 100%; 100% and 100% | as above |
-| cells | about 46,000 planned | 40,516 after synthesis; 52,340 standard cells on the final database (+13.8%, taps and fill not counted) | as above; `make figures`, commit 464dcf3 flow |
-| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um, die 47,057 um²); 59.0% on the final database | `make floorplan`, commit ec18365 (the stage's function is unchanged since); `make figures`, commit 464dcf3 flow |
-| SLVT share | at most 28% of cells | 5.5% (2,889 of 52,340) | `make figures`, commit 464dcf3 flow |
-| clock | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | 24.9 ps (SS), 27.1 ps (TT), 28.1 ps (FF); 54.9 ps (pass) | `signoff run --record`, commit 464dcf3 flow |
-| clk registers, own figure | within 60 ps; macros ahead of the register mean | 341.6 to 395.4 ps (53.8 ps); latest macro 4.9 ps ahead (pass) | `make figures`, commit 464dcf3 flow |
-| routing, DRC, LVS | clean | 0 of 55,774 nets open, 0 shorts, 0 router violations; 0 judged DRC markers; LVS pass | `signoff run --record`, commit 464dcf3 flow |
-| static IR drop | 2% per rail with the macro powers | 1.09% (VSS), 1.21% (VDD) (pass, estimates) | as above |
-| power, slew | reported; 250 ps | 127.0 mW at SS (estimate); no pin over the slew limit (pass) | as above |
-| scan shift, reset simulation | every chain shifts; no unknown control output | 16 chains, 10,353 flip-flops (pass); 2,698 samples known (pass) | `make scan-flush`, `make reset-sim`, commit 464dcf3 flow |
+| rate at the round-trip bound | 4.0 cycles per operation | 4.009 (open, `runs/rate.rst`) | bench `+test=workload`, `signoff run --only lock,design,bench,coverage,mutants`, repaired RTL, commit 03e92cd |
+| rate at a round trip of 4 x ENTRIES | reported only | 4.123 cycles per operation | as above |
+| last R beat to first W beat | at most 7 cycles | 5 (8 with R beats bunched) | as above |
+| turnaround behind a written line | 8 cycles plus the backlog term of `doc/interface.rst` | 8 in the report's case; at most 6 over the term in 1,680 samples | as above (`runs/rtl_repairs.rst`) |
+| coverage, mutants | 90% of lines and branches; 85% and 70% caught | 100% and 100%; 100% and 95% (one survivor, `runs/rtl_repairs.rst`) | as above |
+| cells | about 46,000 planned | 42,775 after synthesis of the repaired RTL (40,516 frozen); 52,340 standard cells on the frozen RTL's final database | `make synth`, commit 64a57b0; `make figures`, commit 464dcf3 flow |
+| utilization of the core L | 52% at floorplan | 52.8% at floorplan for the repaired RTL, on the outline fixed at freeze (265.7 x 177.1 um, die 47,057 um²); 59.0% on the frozen RTL's final database | `make floorplan`, commit 64a57b0; `make figures`, commit 464dcf3 flow |
+| core clock, frozen RTL | 941 ps at SS, hold also at FF | setup +7.19 ps at SS, +98.40 ps at TT, +146.61 ps at FF; hold +7.42 ps at FF, +13.77 ps at TT, +22.69 ps at SS, in both modes (pass, estimates) | `signoff run --record`, commit 464dcf3 flow |
+| core clock, repaired RTL | as above | -659.8 ps of setup and -315.1 ps of hold on the extracted detailed route before its repair stages (run stopped) | clean `make signoff`, commit e770116 |
+| hold margin for flat timing at the top | at least 6 ps at every corner and mode (own goal) | +7.42 ps (pass, frozen RTL) | `signoff run --record`, commit 464dcf3 flow |
+| SLVT share | at most 28% of cells | 5.5% (2,889 of 52,340, frozen RTL) | `make figures`, commit 464dcf3 flow |
+| clock | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | 24.9 ps (SS), 27.1 ps (TT), 28.1 ps (FF); 54.9 ps (pass, frozen RTL) | `signoff run --record`, commit 464dcf3 flow |
+| clk registers, own figure | within 60 ps; macros ahead of the register mean | 341.6 to 395.4 ps (53.8 ps); latest macro 4.9 ps ahead (pass, frozen RTL) | `make figures`, commit 464dcf3 flow |
+| routing, DRC, LVS | clean | 0 of 55,774 nets open, 0 shorts, 0 router violations; 0 judged DRC markers; LVS pass (frozen RTL) | `signoff run --record`, commit 464dcf3 flow |
+| static IR drop | 2% per rail with the macro powers | 1.09% (VSS), 1.21% (VDD) (pass, estimates, frozen RTL) | as above |
+| power, slew | reported; 250 ps | 127.0 mW at SS (estimate); no pin over the slew limit (pass, frozen RTL) | as above |
+| scan shift, reset simulation | every chain shifts; no unknown control output | 16 chains, 10,353 flip-flops (pass, frozen RTL); 2,698 samples known (pass, repaired RTL) | `make scan-flush`, commit 464dcf3 flow; `make reset-sim` in the CI rehearsal of commit 0ac3066 |
 
-Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`):
+Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), frozen RTL only:
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,7 +40,7 @@ Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`):
 | cells changed | at most 1,500 | 250 (250 repeaters added, 0 resized, 0 moved, 0 removed) | as above |
 | port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | met; output setup +25.6 ps at SS (`m_axi_bready`) | as above |
 | core clock | 941 ps at SS, hold also at FF | setup +5.50 ps at SS (pass, estimate); hold +5.54 ps at FF, +13.60 ps at TT (pass) | as above |
-| hold margin for flat timing at the top | at least 6 ps (own goal) | +5.54 ps (fails, listed) | as above |
+| hold margin for flat timing at the top | at least 6 ps (own goal) | +5.54 ps (fails); the `eco_hold` stage added since has not run | as above |
 | slew, IR drop, power | 250 ps; 2% per rail; reported | no pin over (pass); 1.21%; 127.2 mW (estimates) | as above |
 | routing, DRC, LVS, clocks | clean; port registers within 47 ps; clock-pin slew 60 ps | pass; 23.6 ps; 54.9 ps | as above |
 | views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | commit 464dcf3 flow |
@@ -49,14 +51,15 @@ The macros have typical-only timing views, so every slack, power and IR figure i
 
 Closed:
 
-- The RTL, its testbench, the protocol models and the whole flow to GDS and the hand-off views, at full size, for the base and for the revised pin plan. RTL freeze is declared at commit 893c190, and after it an RTL change needs a reason from a report, a review finding or a failing test.
-- Every sign-off check except the goals passes on both revisions, with setup and hold met at every corner and mode, and the project's own checks (clock figures, scan flush, reset simulation, revised pin sides) pass. The base holds at least 6 ps of hold everywhere.
+- The RTL, its testbench, the protocol models and the whole flow to GDS and the hand-off views, at full size, for the base and for the revised pin plan. RTL freeze is declared at commit 893c190. The RTL has changed once since, at commit 09060d1, for three testbench cases that failed on the frozen RTL (`release_order`, `control_reload`, `snapshot_after_fabric_reset`); `runs/rtl_repairs.rst` gives the causes.
+- On the frozen RTL, every sign-off check except the goals passed on both revisions, with setup and hold met at every corner and mode, and the project's own checks passed.
+- The ECO has a hold stage of its own (`eco/eco_hold.tcl`), sharing the base's `route_hold` procedure.
 
 Open:
 
-- The rate goal: 4.010 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`). Four RTL attempts are recorded in `runs/rate.rst`. The first three and the fourth's first step reached 4.003 to 4.004 in simulation, without synthesis or timing. The fourth reached 4.000 at the sign-off seed only with a compare start from `m_axi_rid` that read -356.1 ps at placement and an outline over the die-area goal, so the frozen RTL stays.
-- The revision's hold margin: its route takes one scan path to +5.54 ps at FF, and the ECO has no hold step of its own yet (`signoff/pending`, `runs/eco.rst`).
-- One `make signoff` from a clean checkout of the commit 464dcf3 flow, and a release from it. The figures above come from stage-by-stage runs; release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the commit b39ea27 flow, and holds only +1.7 ps at FF.
+- The layout of the repaired RTL. Its RELEASE queue crowds the central channel of the macro columns, and the route of that placement does not converge (`runs/signoff.rst`, `runs/routing.rst`). Both revisions must be laid out again and signed off on the repaired RTL; until then no sign-off figure of the present RTL exists, and `signoff/pending` lists the record check, whose figures date from the frozen RTL.
+- The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
+- One `make signoff` from a clean checkout that ends at SIGNOFF OPEN or PASS, and a release from it. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL and the commit b39ea27 flow.
 - The macros have typical-only views, so every slack, power and IR figure is an estimate.
 
 ## Running
@@ -73,7 +76,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | `make cts`, `cts_repair`, `global_route`, `detail_route`, `route_repair`, `route_eco`, `route_registers`, `route_clock`, `route_hold`, `final`, `gds` | clock tree, its repair, routing, repair on the routed database, the last repairs on its extraction, the clock groups balanced on that extraction, the hold margin, the final database, DEF and netlist, and the GDS (the stages are described in `doc/plan.rst`, Implementation flow) |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at the slow and fast corners (one session a corner), netlist and SDC by mode, in `build/flow/views` |
 | `make signoff` | everything above, then the sign-off command and the project's own checks, then the ECO's sign-off (`eco-signoff`) |
-| `make eco`, `eco-views`, `eco-signoff` | the revised pin plan as an ECO on the routed base database (`eco/`, into `build/eco`), its views, and its sign-off run with the floorplan check of the revised pin sides |
+| `make eco`, `eco-views`, `eco-signoff` | the revised pin plan as an ECO on the routed base database (`eco/`, into `build/eco`, with the hold stage `eco_hold` last), its views, and its sign-off run with the floorplan check of the revised pin sides |
 | `make flow-ci` | the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan`, `check-floorplan-bad` | the floorplan and scan check, and its refusal of the wrong pin plan and the wrong scan plan in `tests/cases/` |
 | `make reset-sim`, `scan-flush`, `figures DB=...` | the four-state reset simulation, the scan shift through every chain of `build/flow/final.v`, and the SLVT share, utilization, cell count and clock figures of a database; each has a `-bad` target that must fail |
