@@ -418,3 +418,12 @@ Runs
      - not routed
      - not measured
      - ``routing.rst``
+   * - repaired RTL, RELEASE queue held in the west strip during global placement
+     - first global route, before repair
+     - -390.0
+     - -91,197
+     - -112.6
+     - 88 after 40 extra iterations (31.0 min)
+     - not routed
+     - 21,847 with macros (tree repair)
+     - ``routing.rst``

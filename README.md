@@ -10,7 +10,7 @@ The picture (`make picture`, drawn from the final database of the commit 464dcf3
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and the bench, coverage and mutants pass on it. The repaired RTL has **not been laid out to sign-off**: its clean `make signoff` was stopped in the route repair stage, because the written-line RELEASE queue lands in the central channel between the old-image macros and the route left overflow there and clock branches up to 742 ps long (`runs/signoff.rst`, section "Clean run of the repaired RTL, stopped at the route repair"). The layout and sign-off figures below are therefore those of the **frozen RTL** (commit 464dcf3 flow, stage by stage on a kept build folder) and are not true of the repaired design.
+The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and the bench, coverage and mutants pass on it. The repaired RTL has **not been laid out to sign-off**: its clean `make signoff` was stopped in the route repair stage, because the global route of its placement left overflow south-west of the notch corner and clock branches up to 742 ps long, where the frozen RTL routed with none (`runs/signoff.rst`, section "Clean run of the repaired RTL, stopped at the route repair"). The layout and sign-off figures below are therefore those of the **frozen RTL** (commit 464dcf3 flow, stage by stage on a kept build folder) and are not true of the repaired design.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,7 +57,7 @@ Closed:
 
 Open:
 
-- The layout of the repaired RTL. Its RELEASE queue crowds the central channel of the macro columns, and the route of that placement does not converge (`runs/signoff.rst`, `runs/routing.rst`). Both revisions must be laid out again and signed off on the repaired RTL; until then no sign-off figure of the present RTL exists, and `signoff/pending` lists the record check, whose figures date from the frozen RTL.
+- The layout of the repaired RTL. It needs about 1.7 points more of the routing resource than the frozen RTL in the same outline, which is fixed at the die goal, and its global route does not converge (overflow south-west of the notch corner, clock branches up to 742 ps); moving the RELEASE queue out of the central channel made it worse (`runs/signoff.rst`, `runs/routing.rst`). Both revisions must be laid out again and signed off on the repaired RTL; until then no sign-off figure of the present RTL exists, and `signoff/pending` lists its slack and clock misses and the record check, whose figures date from the frozen RTL.
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
 - One `make signoff` from a clean checkout that ends at SIGNOFF OPEN or PASS, and a release from it. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL and the commit b39ea27 flow.
 - The macros have typical-only views, so every slack, power and IR figure is an estimate.
