@@ -427,3 +427,30 @@ Runs
      - not routed
      - 21,847 with macros (tree repair)
      - ``routing.rst``
+   * - repaired RTL, M2 and M3 reserved at 0.40 in the global route (clean run's placement)
+     - first global route, before repair
+     - -519.3
+     - -343,970
+     - -14.5
+     - 41 after 40 extra iterations (26.2 min)
+     - not routed
+     - as the clean run
+     - ``routing.rst``
+   * - repaired RTL, M2 and M3 reserved at 0.45 in the global route (clean run's placement)
+     - first global route, before repair
+     - -703.5
+     - -857,012
+     - -276.0
+     - 111 after 40 extra iterations (30.6 min)
+     - not routed
+     - as the clean run
+     - ``routing.rst``
+   * - repaired RTL with a four-place RELEASE queue and B held when it fills (``rtl_repairs/small_release_queue.patch``)
+     - first global route, before repair
+     - -274.6
+     - -106,925
+     - -88.1
+     - 0 after 25 extra iterations (10.4 min)
+     - not routed
+     - 21,537 with macros (tree repair)
+     - ``routing.rst``

@@ -797,6 +797,7 @@ A first trial kept the channel at 20% density with a placement blockage: the
 global placement's estimate fell from -129.7 to -396.2 ps, since the old-image
 drivers need the channel too, and the trial was stopped. Moving the queue to
 the west strip made the first global route worse (88 overflowed edges), so the
-queue's place is not the whole cause (``runs/routing.rst``, section Placement
-of the RELEASE queue of the repaired RTL). The repaired RTL has therefore not
+queue's place is not the whole cause, while a queue of four places with B
+held when it fills routed globally with no overflow (``runs/routing.rst``,
+section Placement of the RELEASE queue of the repaired RTL). The repaired RTL has therefore not
 been laid out to sign-off, and no sign-off figure of it exists.

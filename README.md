@@ -57,7 +57,7 @@ Closed:
 
 Open:
 
-- The layout of the repaired RTL. It needs about 1.7 points more of the routing resource than the frozen RTL in the same outline, which is fixed at the die goal, and its global route does not converge (overflow south-west of the notch corner, clock branches up to 742 ps); moving the RELEASE queue out of the central channel made it worse (`runs/signoff.rst`, `runs/routing.rst`). Both revisions must be laid out again and signed off on the repaired RTL; until then no sign-off figure of the present RTL exists, and `signoff/pending` lists its slack and clock misses and the record check, whose figures date from the frozen RTL.
+- The layout of the repaired RTL. It needs about 1.7 points more of the routing resource than the frozen RTL in the same outline, which is fixed at the die goal, and its global route does not converge (overflow south-west of the notch corner, clock branches up to 742 ps); moving the RELEASE queue out of the central channel made it worse (`runs/signoff.rst`, `runs/routing.rst`). A four-place queue that holds `m_axi_bready` when it fills (`runs/rtl_repairs/small_release_queue.patch`, against the RTL of commit e770116) passed the bench and routed globally with no overflow, like the frozen RTL; it still needs its review, interface text, bench cases and a full run. Both revisions must be laid out again and signed off on the repaired RTL; until then no sign-off figure of the present RTL exists, and `signoff/pending` lists its slack and clock misses and the record check, whose figures date from the frozen RTL.
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
 - One `make signoff` from a clean checkout that ends at SIGNOFF OPEN or PASS, and a release from it. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL and the commit b39ea27 flow.
 - The macros have typical-only views, so every slack, power and IR figure is an estimate.
