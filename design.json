@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=workload_at_bound",
       "+test=latency",
-      "+test=same_line,release_order,release_backlog",
+      "+test=same_line,release_order,release_backlog,b_backpressure",
       "+test=set_conflict",
       "+test=throttle +seed=1",
       "+test=entries_full",

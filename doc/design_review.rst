@@ -8,7 +8,7 @@ Findings R1 to R10 come from that review, and the plan was corrected where a fix
 is given. Findings R11 to R15 come from a second reading of the specification.
 Findings R16 to R24 come from a review of the RTL repairs after freeze (RELEASE
 order, control load and snapshot after a fabric reset) against the plan and the
-interface.
+interface, and R25 and R26 from a review of the four-place RELEASE queue.
 
 The review also recomputed these figures and found them to hold, namely the
 macro area of 13,853 um², the L outline (1.23 H², H about 178 um, inside corner
@@ -246,6 +246,29 @@ decision at about 620 ps with setup.
        cycle in which no other waits, and the completion order only narrows that
        choice. The plan lists this among the model's decisions.
      - ``make model`` (the model is unchanged)
+   * - R25
+     - With the written-line queue cut to four places and ``m_axi_bready`` held
+       low while "fewer than two places are free", a literal count of the
+       queue alone lets a fifth line in: B handshakes in 8 consecutive cycles,
+       INSERTs in cycles 2 and 7, an older compare RELEASE in cycle 6 and a
+       compare start refusing the read in cycle 8 leave no pop for three
+       cycles, and a RELEASE is lost.
+     - serious
+     - ``m_axi_bready`` is loaded high only while the queue's count plus the
+       registered B completion is at most 2, with the pop left out. The plan
+       states the rule, and the RTL asserts that no push finds the queue full.
+     - ``+test=same_line,release_order,release_backlog,b_backpressure``; an RTL
+       with ``m_axi_bready`` always high fails there on the assertion
+   * - R26
+     - The interface said only that ``m_axi_bready`` "can fall for a few
+       cycles" after B handshakes in consecutive cycles, which no check can
+       hold, and it also falls with B handshakes every other cycle.
+     - moderate
+     - The interface bounds it: low for at most 6 consecutive cycles, and low
+       only with at least three B handshakes in the 11 cycles before (from a
+       cycle model of the stated rules; the bench measured 4 and 5).
+     - a bench monitor in every run; an RTL whose ``m_axi_bready`` sticks low
+       fails it
 
 Open points of the coverage above:
 
@@ -256,3 +279,11 @@ Open points of the coverage above:
 * The turnaround bound of R16 rests on simulation, not on a proof. The bench
   monitor judges only operations whose header came before the completing
   handshake.
+* With mismatch R beats 1 to 3 cycles apart during a burst of B handshakes,
+  a mismatch's compare decision can come more than 12 cycles after its R
+  handshake, because its RELEASE waits behind the written lines that completed
+  first. The bench's reference model assumes a decision within 12 cycles to
+  predict the response order, so that traffic fails its order check, on the
+  64-place and the four-place queue alike. The interface gives no bound for the
+  compare decision. The ``b_backpressure`` case spaces its R beats 4 cycles
+  apart until the specification states one.

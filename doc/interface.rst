@@ -375,6 +375,11 @@ Attribute rules
   old byte elsewhere. ``m_axi_wstrb`` carries the byte enables, so bytes whose
   enable is clear are never written, even though ``m_axi_wdata`` carries the old
   value there.
+* ``m_axi_bready`` is high except while at least three written lines wait for
+  their RELEASE in the line table. It is then low for at most 6 consecutive
+  cycles, and it is low in a cycle only if at least three B handshakes were
+  taken in the 11 cycles before it. Time in which it holds a B back counts in
+  the round trip, as contention.
 * AW and W of one write are offered independently. The subordinate must accept
   W before AW, AW before W, or both in one cycle. Writes are offered in the
   order in which their matches were decided. The AW and W of a write are loaded

@@ -92,7 +92,12 @@ An operation passes through these steps.
    copy. While the line table decides an INSERT or an older written line, the
    RELEASE waits in the compare's decision register, and the compare waits
    behind it. A written line completes in the cycle after its B handshake, and
-   its RELEASE reads the set index from the third metadata macro.
+   its RELEASE reads the set index from the third metadata macro. Written lines
+   wait for that read in a queue of four entry numbers, in B order.
+   ``m_axi_bready`` is registered and a B handshake reaches the queue a cycle
+   later, so ``m_axi_bready`` is loaded high only while the queue's count plus
+   the registered B completion is at most 2. The count leaves out the pop, which
+   keeps the compare start off the ``m_axi_bready`` path.
 #. The completion is pushed on the completion queue, or passes straight to the
    response when the queue is empty. At the RELEASE a waiting successor becomes
    ready to read. Without one the set's valid bit is cleared.
@@ -974,7 +979,8 @@ clock gate whose clock comes early, and the global-route repair left it at
 -46 ps. The ready flip-flop alone would serve as that enable, because the
 capture register is read only in the cycle after a transfer.
 
-The RTL has changed once since freeze, at commit 09060d1, for three testbench
+The RTL has changed twice since freeze: at commit 09060d1 for three testbench
 cases that failed on the frozen RTL (``release_order``, ``control_reload`` and
-``snapshot_after_fabric_reset``). The run record "RTL repairs after freeze"
-gives the causes and the runs.
+``snapshot_after_fabric_reset``), and then to cut the written-line RELEASE
+queue to four places, because the 64-place queue did not route. The run record
+"RTL repairs after freeze" gives the causes and the runs.

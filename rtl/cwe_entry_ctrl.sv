@@ -25,6 +25,7 @@ module cwe_entry_ctrl #(
   input  logic        write_complete_valid,
   input  logic [5:0]  write_complete_entry,
   input  logic [1:0]  write_complete_status,
+  output logic        write_complete_room,     // room for two more B completions
   input  logic        compare_complete_valid,
   input  logic [5:0]  compare_complete_entry,
   input  logic [1:0]  compare_complete_status,
@@ -266,10 +267,12 @@ module cwe_entry_ctrl #(
   // to the line table in completion order, so the stage goes ahead of a compare
   // RELEASE unless that one completed before every written line still pending.
 
-  logic [5:0] release_memory [64];
-  logic [5:0] release_write_pointer_q;
-  logic [5:0] release_read_pointer_q;
-  logic [6:0] release_count_q;
+  localparam int RELEASE_DEPTH = 4;
+
+  logic [5:0] release_memory [RELEASE_DEPTH];
+  logic [1:0] release_write_pointer_q;
+  logic [1:0] release_read_pointer_q;
+  logic [2:0] release_count_q;
   logic       release_stage_q;                 // set index read, RELEASE offered
   logic [5:0] release_entry_q;
   logic       release_fresh_q;                 // set index on the register file output
@@ -286,12 +289,12 @@ module cwe_entry_ctrl #(
   logic       release_push;
   logic       release_pop;
   logic       release_stage_next;
-  logic [6:0] release_count_next;
+  logic [2:0] release_count_next;
   logic [6:0] written_pending_next;
   logic       compare_hold;
   logic       release_from_stage;
 
-  assign release_empty = (release_count_q == 7'd0);
+  assign release_empty = (release_count_q == 3'd0);
   assign release_pick_valid = !release_empty | write_complete_valid;
   assign release_pick = release_empty ? write_complete_entry : release_memory[release_read_pointer_q];
 
@@ -309,11 +312,16 @@ module cwe_entry_ctrl #(
   assign release_push = write_complete_valid & !(release_empty & release_start);
   assign release_pop = release_start & !release_empty;
   assign release_stage_next = release_start | (release_stage_q & !release_stage_taken);
-  assign release_count_next = release_count_q + {6'd0, release_push} - {6'd0, release_pop};
+  assign release_count_next = release_count_q + {2'd0, release_push} - {2'd0, release_pop};
   // Moving an entry from the queue to the stage leaves the sum unchanged, so the
   // sum does not wait for the read grant.
-  assign written_pending_next = release_count_q + {6'd0, release_stage_q} + {6'd0, write_complete_valid}
+  assign written_pending_next = {4'd0, release_count_q} + {6'd0, release_stage_q} + {6'd0, write_complete_valid}
                               - {6'd0, release_stage_taken};
+
+  // A B completion reaches the queue a cycle after its handshake, and bready is
+  // registered, so two places are kept for the handshakes already under way. The
+  // pop is left out, to keep the compare start off this path.
+  assign write_complete_room = ({1'b0, release_count_q} + {3'd0, write_complete_valid}) <= 4'(RELEASE_DEPTH - 2);
 
   // A compare RELEASE refused for the first time counts the written lines still
   // pending, which all completed before it, and goes once they are decided.
@@ -330,9 +338,9 @@ module cwe_entry_ctrl #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      release_write_pointer_q <= 6'd0;
-      release_read_pointer_q <= 6'd0;
-      release_count_q <= 7'd0;
+      release_write_pointer_q <= 2'd0;
+      release_read_pointer_q <= 2'd0;
+      release_count_q <= 3'd0;
       release_stage_q <= 1'b0;
       release_entry_q <= 6'd0;
       release_fresh_q <= 1'b0;
@@ -341,10 +349,10 @@ module cwe_entry_ctrl #(
       compare_older_q <= 7'd0;
     end else begin
       if (release_push) begin
-        release_write_pointer_q <= release_write_pointer_q + 6'd1;
+        release_write_pointer_q <= release_write_pointer_q + 2'd1;
       end
       if (release_pop) begin
-        release_read_pointer_q <= release_read_pointer_q + 6'd1;
+        release_read_pointer_q <= release_read_pointer_q + 2'd1;
       end
       release_count_q <= release_count_next;
       release_stage_q <= release_stage_next;
@@ -380,7 +388,7 @@ module cwe_entry_ctrl #(
       assert (!(completion_pop & !completion_valid));
       assert (!(row_read_valid & !busy_q[row_read_entry]));
       assert (!(released_valid & !busy_q[released_entry]));
-      assert (!(release_push & (release_count_q == 7'd64)));
+      assert (!(release_push & (release_count_q == 3'(RELEASE_DEPTH))));
       assert (!(compare_held_q & !compare_release_valid));
     end
   end

@@ -35,6 +35,7 @@ module cwe_write_issue (
   // B PORT
   input  logic         bvalid,
   output logic         bready,
+  input  logic         room,                // the RELEASE queue can take two more
   input  logic [5:0]   bid,
   input  logic         berror,              // BRESP[1]: SLVERR or DECERR
 
@@ -108,7 +109,7 @@ module cwe_write_issue (
   assign wstrb = wstrb_q;
 
   // B
-  // A write response never waits, so bready is held high out of reset.
+  // A write response waits only while the RELEASE queue is nearly full.
 
   logic       bready_q;
   logic       bvalid_q;
@@ -120,7 +121,7 @@ module cwe_write_issue (
       bready_q <= 1'b0;
       bvalid_q <= 1'b0;
     end else begin
-      bready_q <= 1'b1;
+      bready_q <= room;
       bvalid_q <= bvalid & bready_q;
     end
   end

@@ -298,6 +298,7 @@ module teasel_cwe #(
   logic         write_complete_valid;
   logic [5:0]   write_complete_entry;
   logic [1:0]   write_complete_status;
+  logic         write_complete_room;
   logic         completion_valid;
   logic [5:0]   completion_entry;
   logic [1:0]   completion_status;
@@ -432,6 +433,7 @@ module teasel_cwe #(
     .write_complete_valid    (write_complete_valid),
     .write_complete_entry    (write_complete_entry),
     .write_complete_status   (write_complete_status),
+    .write_complete_room     (write_complete_room),
     .compare_complete_valid  (compare_complete_valid),
     .compare_complete_entry  (compare_complete_entry),
     .compare_complete_status (compare_complete_status),
@@ -569,6 +571,7 @@ module teasel_cwe #(
     .wstrb           (m_axi_wstrb),
     .bvalid          (m_axi_bvalid),
     .bready          (bready_q),
+    .room            (write_complete_room),
     .bid             (m_axi_bid),
     .berror          (m_axi_bresp[1]),
     .complete_valid  (write_complete_valid),

@@ -152,3 +152,55 @@ placement::
 
 left 81 endpoints under 5 ps, none on the queue (completion queue 42, AR line
 register 39). The frozen RTL placed at +6.12 ps on the same flow.
+
+Four-place queue
+----------------
+
+The 64-place queue did not route: the clean run of its RTL left 136 overflowed
+edges and clock branches up to 742 ps (run record "Sign-off runs", section
+Clean run of the repaired RTL), and moving the queue did not help (run record
+"Routing", section Placement of the RELEASE queue of the repaired RTL). Written
+lines wait in the queue only while the line table is busy, so the queue now
+keeps four places and ``m_axi_bready`` is held low while fewer than two are
+free (``m_axi_bready`` is registered and a B handshake reaches the queue a cycle
+later). The queue's memory write, pointers and count are as before, at two
+bits, and the room test leaves the pop out, so the compare start stays off the
+``m_axi_bready`` path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 64 places
+     - 4 places
+   * - synthesized cells
+     - 42,775
+     - 40,519 (frozen RTL 40,528)
+   * - utilization of the core L at floorplan
+     - 52.8%
+     - 52.2%
+   * - first global route: overflow, time, resource used
+     - 12 after 40 extra iterations, 36.3 min, 39.05%
+     - 0 after 25 extra iterations, 10.4 min, 36.84%
+   * - WNS before the global route's repair
+     - -310.4 ps
+     - -274.6 ps (frozen RTL -195.4 ps)
+   * - bench: cycles per operation, turnaround in the report's case
+     - 4.009, 8
+     - 4.009, 8
+
+A review of the four-place queue (design review R25, R26) showed that a
+literal "fewer than two places free" rule on the queue's count alone lets a
+fifth line in. The RTL's rule counts the registered B completion too and leaves
+the pop out, which the review found safe. The bench's ``b_backpressure`` case
+(chained after ``release_backlog``) holds 24 B responses and lets them go back
+to back while headers arrive at full rate and mismatches complete: in the bench
+run of this change ``m_axi_bready`` fell 28 times, at most 4 cycles at a time,
+each time with at least 5 B handshakes in the 11 cycles before. With
+``m_axi_bready`` always high the RTL's overflow assertion fired in that case,
+and with ``m_axi_bready`` stuck low after its first fall the low-stretch check
+failed. Denser mismatch R beats during the B burst fail the reference model's
+order check on both queue sizes (design review, open points), so the case spaces
+them 4 cycles apart. The four-place queue has reached the first global route
+only.
+

@@ -77,6 +77,7 @@ package cwe_subordinate_memory;
     int rvalid_gap = 0;
     int bvalid_gap = 0;
     bit hold_reads = 0;                      // no R beat offered while set
+    bit hold_writes = 0;                     // no B response offered while set
     bit reads_in_order = 0;                  // R beats in AR order, each once due
 
     // STATE
@@ -368,8 +369,9 @@ package cwe_subordinate_memory;
         drive_now.rlast = random.next();
       end
 
+      // A B response once offered stays on the pins until bready takes it.
       idle = write_current == null;
-      if (idle && !write_gap) begin
+      if (idle && !write_gap && !hold_writes) begin
         index = choose(write_responses, cycle + 1);
         if (index >= 0) begin
           write_current = write_responses[index];

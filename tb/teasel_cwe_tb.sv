@@ -226,6 +226,23 @@ module teasel_cwe_tb;
   int turnaround_samples = 0;
   longint turnaround_over_backlog_max = -1000;
 
+  // WRITE RESPONSE BACKPRESSURE
+  int bready_low_limit = 6;                 // longest bready low stretch, cycles
+  int bready_window = 11;                   // cycles before a low cycle that hold its B handshakes
+  int bready_window_handshakes = 3;         // B handshakes needed in that window
+  bit bready_seen_high = 0;                 // since the core reset
+  bit b_waiting = 0;
+  logic [5:0] b_id_held;
+  logic [1:0] b_response_held;
+  longint b_handshakes[$];                  // cycles of recent B handshakes
+  int bready_low_run = 0;
+  int bready_low_run_max = 0;
+  longint bready_low_total = 0;
+  int bready_falls = 0;
+  longint bready_after_b_max = 0;
+  int bready_fall_handshakes_min = 1000;
+  bit bready_late_reported = 0;
+
   function automatic string fixed(real value);
     return $sformatf("%0.3f", value);
   endfunction
@@ -363,6 +380,10 @@ module teasel_cwe_tb;
         accept_times.delete();
       end
       clear_turnaround_history();
+      b_waiting = 0;
+      bready_seen_high = 0;
+      bready_low_run = 0;
+      b_handshakes.delete();
       last_progress = cycle;
     end
     else begin
@@ -403,6 +424,7 @@ module teasel_cwe_tb;
       check_attributes_held();
       sample_response();
       monitor_turnaround();
+      monitor_write_response();
       reference.classify(cycle);
       if (presented == null)
         if (reference.outstanding() == 0)
@@ -613,6 +635,66 @@ module teasel_cwe_tb;
       reference.fail($sformatf("turnaround: AR of %s at cycle %0d, %0d cycles after the %s handshake of %s at cycle %0d, bound %0d + backlog %0d",
                                reference.describe(waiter), waiter.ar_cycle, turnaround, previous.writes ? "B" : "R",
                                reference.describe(previous), h, turnaround_limit, backlog));
+  endfunction
+
+  // WRITE RESPONSE BACKPRESSURE MONITOR
+
+  // bready may fall only while written lines wait for their RELEASE, which
+  // at the ports means shortly after B handshakes. The low stretch that a core
+  // reset leaves is bounded on its own and not counted.
+  function automatic void monitor_write_response();
+    bit low = m_axi_bready !== 1'b1;
+    longint since;
+    int recent;
+
+    // B held by the subordinate
+    if (b_waiting && (m_axi_bvalid !== 1'b1 || m_axi_bid !== b_id_held || m_axi_bresp !== b_response_held))
+      reference.fail($sformatf("B changed or withdrawn while bready was low (bid %0d to %0d)", b_id_held, m_axi_bid));
+    b_waiting = m_axi_bvalid === 1'b1 && low;
+    b_id_held = m_axi_bid;
+    b_response_held = m_axi_bresp;
+    if (m_axi_bvalid === 1'b1 && !low)
+      b_handshakes.push_back(cycle);
+    while (b_handshakes.size() > 0 && b_handshakes[0] < cycle - 64)
+      void'(b_handshakes.pop_front());
+
+    // low stretches
+    if (!bready_seen_high) begin
+      bready_seen_high = !low;
+      bready_low_run = low ? bready_low_run + 1 : 0;
+      if (bready_low_run == bready_low_limit + 1)
+        reference.fail($sformatf("bready still low at cycle %0d, %0d cycles after the core reset", cycle, bready_low_run));
+      return;
+    end
+    if (!low) begin
+      bready_low_run = 0;
+      bready_late_reported = 0;
+      return;
+    end
+    recent = 0;
+    foreach (b_handshakes[i])
+      if (b_handshakes[i] >= cycle - bready_window && b_handshakes[i] < cycle)
+        recent++;
+    if (bready_low_run == 0) begin
+      bready_falls++;
+      if (recent < bready_fall_handshakes_min)
+        bready_fall_handshakes_min = recent;
+      reference.note($sformatf("bready falls at cycle %0d after %0d B handshakes", cycle, recent));
+    end
+    bready_low_run++;
+    bready_low_total++;
+    if (bready_low_run > bready_low_run_max)
+      bready_low_run_max = bready_low_run;
+    if (bready_low_run == bready_low_limit + 1)
+      reference.fail($sformatf("bready low for more than %0d cycles at cycle %0d", bready_low_limit, cycle));
+    since = b_handshakes.size() > 0 ? cycle - b_handshakes[$] : 1 << 30;
+    if (since > bready_after_b_max && since < (1 << 30))
+      bready_after_b_max = since;
+    if (recent < bready_window_handshakes && !bready_late_reported) begin
+      reference.fail($sformatf("bready low at cycle %0d after %0d B handshakes in the %0d cycles before, fewer than %0d",
+                               cycle, recent, bready_window, bready_window_handshakes));
+      bready_late_reported = 1;
+    end
   endfunction
 
   // CORE DOMAIN DRIVE
@@ -1893,6 +1975,7 @@ module teasel_cwe_tb;
     memory.rvalid_gap = 0;
     memory.bvalid_gap = 0;
     memory.hold_reads = 0;
+    memory.hold_writes = 0;
     memory.reads_in_order = 0;
     response_ready_low = 0;
     response_hold = 0;
@@ -2007,6 +2090,111 @@ module teasel_cwe_tb;
     if (turnaround_samples - samples < 7)
       reference.fail($sformatf("release_backlog: %0d turnaround samples", turnaround_samples - samples));
     check_counters("release backlog");
+  endtask
+
+  // Written lines on free sets have their B responses held until all of them
+  // wait, and mismatches on other free sets have their R beats held. The B
+  // responses are then let go back to back while the R beats go one every
+  // 4 cycles, and new headers arrive at full rate. The line table falls
+  // behind with the RELEASEs, and bready must fall and rise again without
+  // losing a completion. R beats 2 or 3 cycles apart among the B burst are
+  // avoided, because the compare decision of a mismatch can then come more
+  // than decision_max cycles after its R beat.
+  task automatic run_b_backpressure();
+    int writes = 24;
+    int mismatches = 12;
+    int read_gap = 4;
+    int stream = 40;
+    int offsets[4] = '{0, 3, -3, 1};
+    int falls = bready_falls;
+    longint low_total = bready_low_total;
+    int samples = turnaround_samples;
+    plain_traffic();
+    bready_low_run_max = 0;
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 1;
+    foreach (offsets[round]) begin
+      int first = accepted_operations.size();
+      int total = writes + mismatches + stream;
+      int set = 8'h40;
+      int written = 0;
+      longint start = cycle;
+
+      // written lines, B held
+      memory.hold_writes = 1;
+      for (int i = 0; i < writes; i++)
+        plans.push_back('{line_in_set(8'(set++)), 1, 1, 1});
+      send(writes);
+      while (memory.write_responses.size() < writes) begin
+        next_cycle();
+        if (cycle - start > 3000) begin
+          reference.fail($sformatf("b_backpressure: only %0d B responses waiting", memory.write_responses.size()));
+          finish_test();
+        end
+      end
+
+      // mismatches, R held
+      memory.hold_reads = 1;
+      for (int i = 0; i < mismatches; i++)
+        plans.push_back('{line_in_set(8'(set++)), 0, 1, 1});
+      send(mismatches);
+      while (memory.reads.size() < mismatches) begin
+        next_cycle();
+        if (cycle - start > 3000) begin
+          reference.fail($sformatf("b_backpressure: only %0d reads waiting", memory.reads.size()));
+          finish_test();
+        end
+      end
+
+      // release with the stream at full rate
+      for (int i = 0; i < stream; i++)
+        plans.push_back('{line_in_set(8'(set++)), -1, -1, -1});
+      send(stream);
+      fork
+        begin
+          repeat (offsets[round] < 0 ? -offsets[round] : 0)
+            next_cycle();
+          memory.hold_writes = 0;
+        end
+        begin
+          repeat (offsets[round] > 0 ? offsets[round] : 0)
+            next_cycle();
+          for (int i = 0; i < mismatches; i++) begin
+            memory.hold_reads = 0;
+            next_cycle();
+            memory.hold_reads = 1;
+            repeat (read_gap - 1)
+              next_cycle();
+          end
+          memory.hold_reads = 0;
+        end
+      join
+      drain("b_backpressure");
+
+      // every write completed once, with its response
+      if (accepted_operations.size() != first + total)
+        reference.fail($sformatf("b_backpressure: %0d headers accepted, %0d sent", accepted_operations.size() - first, total));
+      for (int i = first; i < accepted_operations.size(); i++) begin
+        cwe_operation operation = accepted_operations[i];
+        if (operation.response_cycle < 0)
+          reference.fail($sformatf("b_backpressure: no response for %s", reference.describe(operation)));
+        if (operation.writes)
+          written++;
+        if (operation.writes && (operation.b_cycle < 0 || operation.response_cycle <= operation.b_cycle))
+          reference.fail($sformatf("b_backpressure: %s responded at cycle %0d, B handshake at cycle %0d",
+                                   reference.describe(operation), operation.response_cycle, operation.b_cycle));
+      end
+      if (written < writes)
+        reference.fail($sformatf("b_backpressure: only %0d written lines", written));
+    end
+    $display("FIGURE bready_low_max_cycles %0d", bready_low_run_max);
+    $display("FIGURE bready_low_cycles %0d", bready_low_total - low_total);
+    $display("FIGURE bready_falls %0d", bready_falls - falls);
+    $display("FIGURE bready_low_after_b_max %0d", bready_after_b_max);
+    $display("FIGURE bready_fall_handshakes_min %0d", bready_fall_handshakes_min);
+    if (bready_falls == falls)
+      reference.fail("b_backpressure: m_axi_bready never fell");
+    check_counters("b_backpressure");
   endtask
 
   // Rewriting CTRL with the ENABLE already applied must leave a full-rate
@@ -2318,6 +2506,7 @@ module teasel_cwe_tb;
       "registers": run_registers();
       "release_order": run_release_order();
       "release_backlog": run_release_backlog();
+      "b_backpressure": run_b_backpressure();
       "control_reload": run_control_reload();
       "snapshot_after_fabric_reset": run_snapshot_after_fabric_reset();
       "attributes_after_fabric_reset": run_attributes_after_fabric_reset();

@@ -10,7 +10,7 @@ The picture (`make picture`, drawn from the final database of the commit 464dcf3
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and the bench, coverage and mutants pass on it. The repaired RTL has **not been laid out to sign-off**: its clean `make signoff` was stopped in the route repair stage, because the global route of its placement left overflow south-west of the notch corner and clock branches up to 742 ps long, where the frozen RTL routed with none (`runs/signoff.rst`, section "Clean run of the repaired RTL, stopped at the route repair"). The layout and sign-off figures below are therefore those of the **frozen RTL** (commit 464dcf3 flow, stage by stage on a kept build folder) and are not true of the repaired design.
+The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut from 64 places to four, with `m_axi_bready` held while it fills, because the 64-place queue did not route. The bench, coverage and mutants pass on it. The repaired RTL has **not been laid out to sign-off**: the clean `make signoff` of the 64-place queue was stopped in the route repair stage (overflow south-west of the notch corner, clock branches up to 742 ps), and the four-place queue has reached only the first global route, with no overflow (`runs/signoff.rst`, section "Clean run of the repaired RTL, stopped at the route repair"). The layout and sign-off figures below are therefore those of the **frozen RTL** (commit 464dcf3 flow, stage by stage on a kept build folder) and are not true of the repaired design.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,13 +51,13 @@ The macros have typical-only timing views, so every slack, power and IR figure i
 
 Closed:
 
-- The RTL, its testbench, the protocol models and the whole flow to GDS and the hand-off views, at full size, for the base and for the revised pin plan. RTL freeze is declared at commit 893c190. The RTL has changed once since, at commit 09060d1, for three testbench cases that failed on the frozen RTL (`release_order`, `control_reload`, `snapshot_after_fabric_reset`); `runs/rtl_repairs.rst` gives the causes.
+- The RTL, its testbench, the protocol models and the whole flow to GDS and the hand-off views, at full size, for the base and for the revised pin plan. RTL freeze is declared at commit 893c190. The RTL has changed twice since: at commit 09060d1 for three testbench cases that failed on the frozen RTL (`release_order`, `control_reload`, `snapshot_after_fabric_reset`), and then to cut the RELEASE queue to four places, after the 64-place queue failed to route; `runs/rtl_repairs.rst` gives the causes.
 - On the frozen RTL, every sign-off check except the goals passed on both revisions, with setup and hold met at every corner and mode, and the project's own checks passed.
 - The ECO has a hold stage of its own (`eco/eco_hold.tcl`), sharing the base's `route_hold` procedure.
 
 Open:
 
-- The layout of the repaired RTL. It needs about 1.7 points more of the routing resource than the frozen RTL in the same outline, which is fixed at the die goal, and its global route does not converge (overflow south-west of the notch corner, clock branches up to 742 ps); moving the RELEASE queue out of the central channel made it worse (`runs/signoff.rst`, `runs/routing.rst`). A four-place queue that holds `m_axi_bready` when it fills (`runs/rtl_repairs/small_release_queue.patch`, against the RTL of commit e770116) passed the bench and routed globally with no overflow, like the frozen RTL; it still needs its review, interface text, bench cases and a full run. Both revisions must be laid out again and signed off on the repaired RTL; until then no sign-off figure of the present RTL exists, and `signoff/pending` lists its slack and clock misses and the record check, whose figures date from the frozen RTL.
+- The layout of the repaired RTL. With the 64-place RELEASE queue its global route did not converge, and moving the queue made it worse (`runs/signoff.rst`, `runs/routing.rst`). The four-place queue now in the RTL routed globally with no overflow, like the frozen RTL (`runs/rtl_repairs.rst`, section Four-place queue); its full run, the ECO on it and both sign-offs are still to do. Both revisions must be laid out again and signed off on the repaired RTL; until then no sign-off figure of the present RTL exists, and `signoff/pending` lists its slack and clock misses and the record check, whose figures date from the frozen RTL.
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
 - One `make signoff` from a clean checkout that ends at SIGNOFF OPEN or PASS, and a release from it. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL and the commit b39ea27 flow.
 - The macros have typical-only views, so every slack, power and IR figure is an estimate.
