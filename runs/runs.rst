@@ -454,3 +454,12 @@ Runs
      - not routed
      - 21,537 with macros (tree repair)
      - ``routing.rst``
+   * - clean ``make route_extract`` of commit 5ff2010 (four-place queue), global route stage
+     - global route and repair
+     - -377.7
+     - -141,001
+     - -41.4
+     - 0 on both routes (9.9 and 9.6 min)
+     - not routed
+     - 21,619 with macros
+     - ``rtl_repairs.rst``
