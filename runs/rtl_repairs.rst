@@ -209,7 +209,7 @@ At the end of the session a clean ``make route_extract`` of commit 5ff2010 ran
 from a fresh clone (8 threads)::
 
     synth 40,519 cells; placed WNS -20.88 ps; tree repair -59.14 ps
-    global_route: both routes with no overflow (9.9 and 9.6 min), 36.96% of the resource
+    global_route (1,699 s): both routes with no overflow (9.9 and 9.6 min), 36.96% of the resource
     stage estimate: worst slack max -377.74, worst slack min -41.39, tns max -141000.88
 
 The frozen RTL's flow read -160.29 ps on the same stage estimate. The detailed
