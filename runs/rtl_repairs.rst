@@ -213,5 +213,16 @@ from a fresh clone (8 threads)::
     stage estimate: worst slack max -377.74, worst slack min -41.39, tns max -141000.88
 
 The frozen RTL's flow read -160.29 ps on the same stage estimate. The detailed
-route had not ended when the session closed, so nothing past the global route
-of the four-place queue was measured.
+route (1,273 s) ended with no violation, and on its extraction, before any
+repair stage::
+
+    worst slack max -315.88
+    worst slack min -46.91
+    tns max -127544.03
+    endpoints failing setup: 862 (512 of them u_entry_ctrl.completion_memory)
+    clk: latest register 397.3 ps, earliest gate 258.7 ps
+
+The clock tree kept its shape (742 ps with the 64-place queue), but setup is
+about 170 ps further from closure than the commit 3298c57 flow's extraction at
+the same point (-146.4 ps, 734 endpoints), mostly on the completion queue's
+inputs. The repair stages were not run.

@@ -463,3 +463,12 @@ Runs
      - not routed
      - 21,619 with macros
      - ``rtl_repairs.rst``
+   * - same run, detailed route and its extraction (commit 5ff2010)
+     - detailed route, before repair
+     - -315.9 (extracted)
+     - -127,544
+     - -46.9
+     - 0
+     - 0 router violations
+     - 21,619 with macros
+     - ``rtl_repairs.rst``
