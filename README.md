@@ -22,7 +22,7 @@ The design is **not signed off**. The RTL was repaired after freeze (commit 0906
 | cells | about 46,000 planned | 42,775 after synthesis of the repaired RTL (40,516 frozen); 52,340 standard cells on the frozen RTL's final database | `make synth`, commit 64a57b0; `make figures`, commit 464dcf3 flow |
 | utilization of the core L | 52% at floorplan | 52.8% at floorplan for the repaired RTL, on the outline fixed at freeze (265.7 x 177.1 um, die 47,057 um²); 59.0% on the frozen RTL's final database | `make floorplan`, commit 64a57b0; `make figures`, commit 464dcf3 flow |
 | core clock, frozen RTL | 941 ps at SS, hold also at FF | setup +7.19 ps at SS, +98.40 ps at TT, +146.61 ps at FF; hold +7.42 ps at FF, +13.77 ps at TT, +22.69 ps at SS, in both modes (pass, estimates) | `signoff run --record`, commit 464dcf3 flow |
-| core clock, repaired RTL | as above | -659.8 ps of setup and -315.1 ps of hold on the extracted detailed route before its repair stages (run stopped) | clean `make signoff`, commit e770116 |
+| core clock, repaired RTL | as above | -315.9 ps of setup and -46.9 ps of hold on the extracted detailed route before its repair stages, which were not run (-659.8 ps with the 64-place queue) | clean `make route_extract`, commit 5ff2010 (`runs/rtl_repairs.rst`) |
 | hold margin for flat timing at the top | at least 6 ps at every corner and mode (own goal) | +7.42 ps (pass, frozen RTL) | `signoff run --record`, commit 464dcf3 flow |
 | SLVT share | at most 28% of cells | 5.5% (2,889 of 52,340, frozen RTL) | `make figures`, commit 464dcf3 flow |
 | clock | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | 24.9 ps (SS), 27.1 ps (TT), 28.1 ps (FF); 54.9 ps (pass, frozen RTL) | `signoff run --record`, commit 464dcf3 flow |
