@@ -73,6 +73,49 @@ clock_tree_synthesis -clk_nets $root_nets -root_buf $cts_root_buffer -buf_list $
     -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# BRANCHES
+# The tree builder's level above its leaf clusters ends in four nets on clk, each over a quarter of
+# the L (up to 130 x 68 um with 10 to 14 cluster buffers), and routed on the upper layers such a
+# net's far inputs lose the slew limit. Each of those nets is cut into groups of at most
+# branch_group_size cluster buffers within branch_group_span um of half perimeter, and each group
+# gets a buffer of its own at its centre. Every group gets one, however small, so that all leaves
+# keep the same depth. The net's own driver moves to the centre of its branches. The macro buffers
+# and late leaf drivers raised below then hang on these shorter nets.
+set branches 0
+foreach port $scan_clocks {
+    set upper_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_*_$port [$inst getName]]} {
+            dict set upper_nets [[$inst findITerm A] getNet] 1
+        }
+    }
+    foreach net [dict keys $upper_nets] {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend sinks [list $x $y $iterm]
+            }
+        }
+        set groups [bisect_groups $sinks $branch_group_size \
+            [expr {$branch_group_span * [$block getDbUnitsPerMicron]}]]
+        set inputs {}
+        foreach group $groups {
+            set branch [insert_driver $block $branch_buffer clkbranch_${port}_$branches $net \
+                [lmap sink $group {lindex $sink 2}]]
+            lappend inputs [$branch findITerm A]
+            incr branches
+        }
+        # The tree builder's buffer of this net stands at an H-tree branch point, up to 110 um from
+        # the far branches of its quarter; it moves to their centre.
+        set driver [[$net getFirstOutput] getInst]
+        lassign [centroid $inputs] x y
+        $driver setLocation $x $y
+        puts "cts: [$net getName] cut into [llength $groups] branches over [llength $sinks] cluster buffers"
+    }
+}
+detailed_placement
+
 # EARLY SOURCES
 # A macro's buffer takes its clock from one tree level above the leaf drivers, since the macros
 # need macro_lead ahead of the registers for their input hold, and so does each leaf driver whose

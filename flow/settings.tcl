@@ -169,6 +169,9 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 16
 set cts_cluster_diameter 40
 set leaf_buffer BUFx8_ASAP7_75t_L
+set branch_buffer BUFx12f_ASAP7_75t_L
+set branch_group_size 8
+set branch_group_span 80
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set pad_buffer BUFx4_ASAP7_75t_L
 set pad_step 20
