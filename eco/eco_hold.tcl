@@ -11,13 +11,83 @@ set dbu [$block getDbUnitsPerMicron]
 # The shared routing procedures write their reports into the ECO's folder.
 set build $eco_build
 
+# PORT SETUP
+# The ECO repairs its port paths on placement estimates, and its route of a moved port can take
+# more than that margin. On the route's extraction, the cells on the worst path of the repaired
+# ports are resized first (replace_cell, so the other nets keep their extracted wire) until those
+# paths reach the setup margin; a step may not lower the design's worst slack. The base's placement
+# is frozen, so a cell of the base takes only a master that fits in its place: the same left edge,
+# and the next cell of its row (fill removed) beyond the new right edge.
+set eco_setup_margin 15
+set eco_setup_steps 40
+
+# The left edges of the placed cells of each row, keyed by the row's lower edge.
+proc row_edges {block} {
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] $inst]
+    }
+    dict for {y cells} $rows {
+        dict set rows $y [lsort -integer -index 0 $cells]
+    }
+    return $rows
+}
+
+proc fits_in_place {inst candidate} {
+    global port_base port_rows
+    if {![dict exists $port_base [$inst getName]]} {
+        return 1
+    }
+    set box [$inst getBBox]
+    set right [expr {[$box xMin] + [[[ord::get_db] findMaster $candidate] getWidth]}]
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMin] < [$row_box xMax]} {
+            if {$right > [$row_box xMax]} {
+                return 0
+            }
+        }
+    }
+    foreach cell [dict get $port_rows [$box yMin]] {
+        lassign $cell left other
+        if {$other ne $inst && $left >= [$box xMin]} {
+            return [expr {$right <= $left}]
+        }
+    }
+    return 1
+}
+
+proc repair_port_setup {block} {
+    global eco_repair_ports port_base port_rows
+    set port_base [cell_state $block]
+    set port_rows [row_edges $block]
+    report_port_slack extracted $eco_repair_ports
+    resize_for_setup eco_hold port fits_in_place
+    report_port_slack resized $eco_repair_ports
+}
+
 # HOLD
 # The ECO's route shortens some paths that the base had mended, so the revision gets the base's
 # hold target again, with the same setup room kept through each delay cell.
 set hold_target 8
-set eco_setup_margin 15
-set eco_setup_steps 40
-add_hold_margin $block $eco_build/eco_route.spef $hold_target eco_hold
+set base_state [cell_state $block]
+add_hold_margin $block $eco_build/eco_route.spef $hold_target eco_hold {repair_port_setup $block}
+
+# No cell of the base may have moved. Fill and decap are placed anew.
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    if {[dict exists $base_state $name] && [lrange [dict get $base_state $name] 1 2] ne [$inst getLocation]} {
+        puts "eco_hold: cell $name of the base moved"
+        incr moved
+    }
+}
+if {$moved} {
+    error "eco_hold: $moved cells of the base moved"
+}
 
 global_connect
 check_placement -verbose

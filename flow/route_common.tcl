@@ -251,23 +251,37 @@ proc setup_candidates {inst} {
     return $candidates
 }
 
-# Returns the number of steps taken.
-proc resize_for_setup {label} {
+# The design's worst path, the default scope of resize_for_setup.
+proc design_worst_path {} {
+    return [lindex [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+}
+
+proc design_worst_slack {} {
+    return [sta::worst_slack -max]
+}
+
+# Returns the number of steps taken. A scope other than the design's (a procedure name for its worst
+# path, and one for its worst slack) repairs only those paths: a step must then raise the scope's
+# worst slack and may not lower the design's. A filter, if given, is a command that is called with
+# a cell and a candidate master and allows the change when it returns 1.
+proc resize_for_setup {label {scope design} {filter ""}} {
     global eco_setup_steps eco_setup_margin
     set setup_steps 0
     for {set step 0} {$step < $eco_setup_steps} {incr step} {
-        set worst [sta::worst_slack -max]
+        set worst [${scope}_worst_slack]
         if {$worst >= $eco_setup_margin} break
-        set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+        set design_worst [sta::worst_slack -max]
+        set path_end [${scope}_worst_path]
         set best ""
         set best_slack $worst
         foreach inst [path_cells $path_end] {
             set cell [sta::find_instance [$inst getName]]
             set original [[$inst getMaster] getName]
             foreach candidate [setup_candidates $inst] {
+                if {$filter ne "" && ![{*}$filter $inst $candidate]} continue
                 replace_cell $cell $candidate
-                set trial [sta::worst_slack -max]
-                if {$trial > $best_slack + 0.01} {
+                set trial [${scope}_worst_slack]
+                if {$trial > $best_slack + 0.01 && ($scope eq "design" || [sta::worst_slack -max] >= $design_worst - 0.01)} {
                     set best_slack $trial
                     set best [list $inst $candidate]
                 }
@@ -275,11 +289,11 @@ proc resize_for_setup {label} {
             replace_cell $cell $original
         }
         if {$best eq ""} {
-            puts "$label: setup: no resizing on the worst path raises the worst slack ([format %.2f $worst] ps)"
+            puts "$label: setup: no resizing on the worst $scope path raises its slack ([format %.2f $worst] ps)"
             break
         }
         lassign $best inst candidate
-        puts "$label: setup: [$inst getName] [[$inst getMaster] getName] -> $candidate, worst slack [format %.2f $worst] -> [format %.2f $best_slack] ps"
+        puts "$label: setup: [$inst getName] [[$inst getMaster] getName] -> $candidate, worst $scope slack [format %.2f $worst] -> [format %.2f $best_slack] ps"
         replace_cell [sta::find_instance [$inst getName]] $candidate
         incr setup_steps
     }
@@ -449,7 +463,9 @@ proc report_delay_cell_distance {block pattern label} {
 
 # Every endpoint under the target at either corner, in both modes, gets a delay cell. The new
 # cells are legalized among locked neighbours and their nets routed again.
-proc add_hold_margin {block spef target label} {
+# A repair given as before_hold runs on the extraction ahead of the delay cells, and its changed
+# cells are legalized and routed with theirs.
+proc add_hold_margin {block spef target label {before_hold ""}} {
     global platform dont_use scan_enable_port
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
@@ -466,6 +482,9 @@ proc add_hold_margin {block spef target label} {
 
     remove_fillers
     set start [cell_state $block]
+    if {$before_hold ne ""} {
+        uplevel #0 $before_hold
+    }
     mend_hold $target $label
     set changed [legalize_changed $block $start]
     puts "$label: [llength $changed] cells added"
