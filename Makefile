@@ -43,7 +43,7 @@ $(eval $(call inputs,global_route,$(BUILD)/cts_repaired.odb flow/global_route.tc
 $(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl flow/route_common.tcl,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_extract,$(BUILD)/route.odb flow/route_extract.tcl,COMMON|ROUTING))
 $(eval $(call inputs,route_repair,$(BUILD)/route.odb $(BUILD)/route.spef flow/route_repair.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,route_eco,$(BUILD)/route_repaired.odb $(BUILD)/route_repaired.spef flow/route_eco.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,route_eco,$(BUILD)/route.odb $(BUILD)/route.spef flow/route_eco.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_registers,$(BUILD)/route_eco.odb $(BUILD)/route_eco.spef flow/route_registers.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_clock,$(BUILD)/route_registers.odb $(BUILD)/route_eco.spef flow/route_clock.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_hold,$(BUILD)/route_clock.odb $(BUILD)/route_clock.spef flow/route_hold.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
@@ -100,6 +100,9 @@ $(BUILD)/route.odb: $(BUILD)/detail_route.md5
 $(BUILD)/route.spef: $(BUILD)/route_extract.md5
 	@$(call run_stage,$(OPENROAD) flow/route_extract.tcl,route_extract)
 
+# The route repair stage (a repair on the extraction, a new global route of every signal net and a
+# repair on its estimate) is no longer on the way to the final database: route_eco starts from the
+# detailed route. It stays as a target of its own (doc/plan.rst, Implementation flow).
 $(BUILD)/route_repaired.odb: $(BUILD)/route_repair.md5
 	@$(call run_stage,$(OPENROAD) flow/route_repair.tcl,route_repair)
 	@grep -E '^route_repair:|^(worst slack|tns)|Number of violations' $(LOGS)/route_repair.log | tail -n 8

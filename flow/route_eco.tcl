@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/route_common.tcl
 set_thread_count $route_threads
-read_db $build/route_repaired.odb
+read_db $build/route.odb
 read_libraries
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,7 +24,7 @@ set eco_slew_buffer BUFx4_ASAP7_75t_L
 
 # PARASITICS
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/route_repaired.spef
+    read_spef -corner $corner $build/route.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/teasel_cwe_func.sdc
@@ -32,7 +32,7 @@ read_sdc constraints/teasel_cwe_func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]
-puts "route_eco: extraction of the repaired route"
+puts "route_eco: extraction of the detailed route"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
