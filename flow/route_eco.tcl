@@ -62,6 +62,21 @@ proc slew_violators {} {
     return $pins
 }
 
+# A pin by the name that the timer's report prints. The brackets of a flat instance name are
+# escaped, and those of a macro's bus pin are not, since the pin is a bit of the bus.
+proc pin_by_name {name} {
+    set slash [string last / $name]
+    set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set pin_name [string range $name [expr {$slash + 1}] end]
+    foreach candidate [list "$inst_name/$pin_name" "$inst_name/[string map {[ \\[ ] \\]} $pin_name]"] {
+        set pin [get_pins -quiet $candidate]
+        if {[llength $pin] == 1} {
+            return $pin
+        }
+    }
+    error "route_eco: no pin $name"
+}
+
 proc pin_slew {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -85,7 +100,7 @@ set eco_net_index 0
 set done_nets [dict create]
 foreach name [slew_violators] {
     # The report prints names without the escapes that a pattern needs for its brackets.
-    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+    set net [get_nets -of_objects [pin_by_name $name]]
     set net_name [get_full_name $net]
     if {[dict exists $done_nets $net_name]} continue
     dict set done_nets $net_name 1
