@@ -525,6 +525,12 @@ The tree is built from the sinks up (``flow/cts.tcl``):
 * Tree. The tree builder then builds only the root nets, over the leaf drivers
   (clusters of 16 within 40 um), so the gated registers, the free registers and
   the macros sit at the same depth.
+* Branches. The tree builder's level above its clusters ends on clk in four
+  nets, each over a quarter of the L from a branch point near the die's centre
+  (up to 130 x 68 um), whose far inputs broke the slew limit on the upper
+  layers. Each is cut into groups of at most 8 cluster buffers within 80 um,
+  each under a BUFx12f at its centre, and its driver moves to the centre of
+  those branches. Every cluster gets one, so the depth stays the same.
 * Balance. The tree leaves its sinks spread by tens of picoseconds over the L.
   A leaf driver whose registers arrive later than the target below by more than
   a step, and every macro buffer, take their clock from one tree level up. Each
@@ -723,14 +729,8 @@ content of its inputs changes.
    * - ``detail_route``, ``route_extract``
      - fill, detailed route with antenna repair, and the SPEF in a session of
        its own
-   * - ``route_repair``
-     - repair of slew and setup on the extracted route, a delay cell on the pin
-       of each endpoint under 5 ps of hold where its setup slack covers the
-       cell, then a whole new resistance-aware route that keeps the clock
-       wires, a second repair on its estimate (hold to 10 ps) and its detailed
-       route
    * - ``route_eco``
-     - the last misses mended on the extraction of the finished route, which the
+     - the misses mended on the extraction of the detailed route, which the
        timer reads as the sign-off command does: slow nets' drivers resized,
        setup repaired by resizing alone, and a delay cell for each endpoint
        under 4 ps of hold where the setup slack through it stays at 8 ps. Only
@@ -764,10 +764,13 @@ leave 15 ps. A stage writes its database before it extracts, because
 ``extract_parasitics`` drops the router's patches from the wires in memory.
 
 Detailed routing runs up to the router's stock 64 iterations at 12 threads.
-Kept wires with only the repaired nets rerouted leave thousands of router
-violations on this design, so the repair stage routes everything again, but the
-clock nets keep their wires, because rerouted clock branches come out tens of
-ps away from the timing that repair used.
+The repairs after it change cells in place or add single cells, and route only
+their nets again. A stage that repaired on the extraction and then routed every
+signal net again (``route_repair``, still a make target, off the way to the
+final database) cost setup on both layouts of the repaired RTL: -50.48 to
+-52.21 ps on one, -41.48 to -194.47 ps on the other, where its new global route
+and the repair on that route's estimate left strings of rebuffers
+(``runs/routing.rst``).
 
 ECO for the revised pin plan
 ----------------------------
