@@ -397,3 +397,41 @@ and its detailed route was stopped by a time limit; it was not kept.
 the shared file ``flow/route_common.tcl`` is an input of every routing stage,
 so moving them there rebuilds the design from its detailed route, which was
 left for a later rebuild.
+
+Branch level below the tree's second level (commit 0740757 flow)
+----------------------------------------------------------------
+
+On the layout of the repaired RTL with the resistance-aware global route, the
+tree builder's four second-level nets of clk each served a quarter of the L
+from an H-tree branch point near the die's centre: ``clknet_2_0_0_clk`` drove
+16 sinks from x = 12.4 to 141.3 um and y = 11.9 to 79.7 um, its driver at
+(88.1, 71.8). Their far inputs read up to 297.6 ps of slew at sign-off, and 464
+ps on one trial route (``runs/routing.rst``, section "Clock nets below the
+root on the resistance-aware route"). A step BRANCHES in ``flow/cts.tcl`` now
+follows the tree builder: each net that feeds the cluster buffers is cut by
+``bisect_groups`` into groups of at most 8 within 80 um of half perimeter, each
+group gets a BUFx12f at its centre, and the net's driver moves to the centre of
+its branches. Every cluster buffer gets a branch, so the depth stays equal. The
+macro buffers and late leaf drivers that the EARLY SOURCES step raises one
+level then hang on the branch nets. From ``make cts``::
+
+    cts: clknet_2_0_0_clk cut into 5 branches over 13 cluster buffers
+    cts: clknet_2_1_0_clk cut into 3 branches over 10 cluster buffers
+    cts: clknet_2_3_0_clk cut into 2 branches over 8 cluster buffers
+    cts: clknet_2_2_0_clk cut into 4 branches over 10 cluster buffers
+    cts: 15 macro buffers and late leaf drivers fed from one tree level up
+    cts: round 0, target 393.9 ps, 428 delay buffers added
+    cts: round 1, target 393.9 ps, 131 delay buffers added
+    cts: round 2, target 393.9 ps, 3 delay buffers added
+    cts: clk registers from 373.0 to 406.2 ps, 1% to 99% from 374.3 to 402.7 ps, mean 389.9 ps, target 393.9 ps
+
+The macros' buffers drive their clocks from 334.2 to 368.3 ps on this estimate
+(the latest 21.6 ps ahead of the register mean). The second-level drivers now
+stand 60 to 80 um from their branches' far ends, and the level-one nets reach
+about 90 um to their two sinks. A first version without the driver move read
+360.0 to 401.4 ps for the registers and put the latest macro 17.7 ps ahead of
+the mean; it was not routed.
+
+On the extraction of this layout's detailed route (scratch session, SS) no
+clock input pin is over 250 ps; the branch buffers' inputs read at most
+86.5 ps, and the clk registers arrive from 336.8 to 397.2 ps.
