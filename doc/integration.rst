@@ -184,20 +184,21 @@ Later runs will replace them.
      - insertion delay at SS
      - run
    * - ``clk`` registers (10,003 pins)
-     - 335.2 to 410.6 ps, mean 366.2 ps, spread 75.5 ps
-     - ``make figures DB=build/flow/final.odb`` on the layout of the repaired
-       RTL, extracted (run record Sign-off runs, section Layout of the
-       repaired RTL)
+     - 337.9 to 394.1 ps, mean 365.7 ps, spread 56.2 ps
+     - ``make figures DB=build/flow/final.odb`` on the repaired RTL's layout
+       with the branch-level tree, extracted (run record Sign-off runs,
+       section Layout with the branch-level tree)
    * - ``clk`` macros (15 pins)
-     - 294.4 to 381.9 ps, mean 332.5 ps (33.7 ps ahead of the registers'
-       mean; the latest pin, ``u_meta_line_tag`` ``wclk``, 15.6 ps after it)
+     - 301.8 to 351.1 ps, mean 326.6 ps (39.1 ps ahead of the registers'
+       mean; the latest pin, ``u_compare.g_array[0].u_high`` ``clk``, 14.6 ps
+       ahead of it)
      - as above
    * - ``clk`` port registers
-     - within 42.5 ps of their mean at SS (mean 341.6 ps by the sign-off
-       command's own measure), 43.5 ps at TT, 44.2 ps at FF
+     - within 26.3 ps of their mean at SS (mean 341.2 ps by the sign-off
+       command's own measure), 19.0 ps at TT, 14.2 ps at FF
      - ``signoff run signoff/teasel_cwe.toml`` on the same database
    * - ``hclk`` registers (335 pins)
-     - 127.8 to 155.3 ps, mean 145.3 ps
+     - 129.0 to 157.6 ps, mean 147.6 ps
      - ``make figures DB=build/flow/final.odb``, as for ``clk``
 
 Insertion at the fast corner is not recorded apart from the port registers'
@@ -208,16 +209,15 @@ The top's tree must allow for these points.
 * The port budgets count from the registers' mean arrival. A register at the
   top that talks to the block should get its edge about as late as the block's
   mean, about 366 ps after the edge at the ``clk`` pin on the run above, and
-  about 145 ps after the ``hclk`` pin. The top's tree builder must be given
+  about 148 ps after the ``hclk`` pin. The top's tree builder must be given
   these figures as the insertion delay of the two pins, or it will balance the
   pins themselves against the top's registers.
 * The Liberty views are written with the tree propagated, so their arcs from
   the clock pins already contain the insertion delay.
 * The specification allows the block's port registers 47 ps (5% of the period)
-  around their mean. On the run above they stay within 44.2 ps at every
-  corner. All ``clk`` registers spread over 75.5 ps at SS, outside the
-  project's own 60 ps figure, behind the tree's slow second level (README,
-  Closed and open).
+  around their mean. On the run above they stay within 26.3 ps at every
+  corner, and all ``clk`` registers within 56.2 ps at SS, inside the
+  project's own 60 ps figure.
 
 Resets
 ------
@@ -378,27 +378,29 @@ These are not measured yet:
   window
 * a capture mode: no capture SDC and no test patterns exist
 
-The layout figures in these notes are those of the repaired RTL's layout (run
-record Sign-off runs, section Layout of the repaired RTL), and its views are
-the ones to integrate. These misses stand on it, on both revisions, each listed
-in ``signoff/pending`` with its figure:
+The layout figures in these notes are those of the repaired RTL's layout with
+the branch-level tree (run record Sign-off runs, section Layout with the
+branch-level tree), and the base's views are the ones to integrate. These
+misses stand on the base, each listed in ``signoff/pending`` with its figure:
 
-* setup -18.2 ps at SS in mode func, on 128 endpoints, the worst into the
-  address pins of ``u_response.u_old_low`` (an estimate on the macros'
+* setup -26.8 ps at SS in mode func, on 18 endpoints, the worst into the line
+  table's update registers from the compare array (an estimate on the macros'
   typical-only views); every other mode and corner meets setup
-* slew over the 250 ps limit on 24 pins at SS, 18 of them inputs of the clock
-  tree's buffers behind its second level, and clock-pin slew 60.4 ps at TT
-  on 4 pins (limit 60)
+* slew over the 250 ps limit on 156 data pins at SS, and one output over its
+  capacitance limit; no clock pin is over, and the clock-pin slew passes
 * the rate at the round-trip bound, 4.009 cycles per operation against 4.0
-* on the revision only, output setup -3.0 ps at SS on ``m_axi_awvalid``
-  against its 489 ps budget, and one repeater of the base moved by the ECO's
-  legalization
+
+The revision's figures in these notes are those of the commit d230874 layout
+(section Layout of the repaired RTL of the same record): output setup -3.0 ps
+at SS on ``m_axi_awvalid`` against its 489 ps budget, and one repeater of the
+base moved by the ECO's legalization; the revision of the branch-level layout
+is not signed off.
 
 Hold keeps at least 6 ps at every corner and mode, a goal of both sign-off
 configurations, because flat timing at a top has read the hold inside an ASAP7
 block 4 to 6 ps worse than the block timed alone (the sign-off command's notes
-on closing, ASAP7). The base holds +6.76 ps at FF, +10.86 ps at TT and
-+14.31 ps at SS. The ``route_hold`` stage gives the margin after the clock
+on closing, ASAP7). The base holds +7.96 ps at FF, +12.46 ps at TT and
++20.33 ps at SS. The ``route_hold`` stage gives the margin after the clock
 balance, with a delay cell on each endpoint under 8 ps at FF, and the ECO's
 ``eco_hold`` stage gives the revision the same target after its route.
 The revision holds +7.90 ps at FF after it. The top should still time the block flat at FF, and the

@@ -6,11 +6,11 @@ The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) in an L-shaped out
 
 ![Routed design](runs/routed.png)
 
-The picture (`make picture`, drawn from the final database of the repaired RTL's layout, commit d230874 flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7.
+The picture (`make picture`, drawn from the final database of the repaired RTL's layout with the branch-level clock tree, commit 4a21dcd flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views with the flow of commit d230874, whose global route stage is resistance-aware, and signed off: it misses setup by 18.2 ps at SS, and its clock tree's second level breaks the slew limits (`runs/signoff.rst`, section "Layout of the repaired RTL"). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
+The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views with the flow of commit 4a21dcd (a branch level in the clock tree, and the route repair stage off the way to the final database) and signed off: its clock figures pass, it misses setup by 26.8 ps at SS on 18 endpoints, and 156 data pins break the slew limit and one output its capacitance limit (`runs/signoff.rst`, section "Layout with the branch-level tree"). The layout before it (commit d230874 flow) missed setup by 18.2 ps on 128 endpoints and broke the slew and clock limits on its tree (same record, section "Layout of the repaired RTL"). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,19 +20,19 @@ The design is **not signed off**. The RTL was repaired after freeze (commit 0906
 | turnaround behind a written line | 8 cycles plus the backlog term of `doc/interface.rst` | 8 in the report's case; at most 6 over the term | as above (`runs/rtl_repairs.rst`) |
 | `m_axi_bready` low | at most 6 cycles, only after 3 B handshakes in 11 cycles | at most 4 cycles, after at least 5 | as above |
 | coverage, mutants | 90% of lines and branches; 85% and 70% caught | 100% and 100%; 100% and 95% (one survivor, `runs/rtl_repairs.rst`) | as above |
-| cells | about 46,000 planned | 40,519 after synthesis; 52,145 standard cells on the final database (+13.4%) | `make synth`; `make figures`, layout of the repaired RTL |
-| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um fixed at freeze, die 47,057 um²); 59.1% on the final database | as above |
-| core clock | 941 ps at SS, hold also at FF | setup -18.23 ps at SS in mode func (128 endpoints; misses), every other mode and corner met; hold +6.76 ps at FF (estimates) | `signoff run`, layout of the repaired RTL |
-| hold margin for flat timing at the top | at least 6 ps at every corner and mode (own goal) | +6.76 ps (pass) | as above |
-| SLVT share | at most 28% of cells | 6.9% (3,583 of 52,145) | `make figures`, as above |
-| clock | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | port registers pass; clock-pin slew 60.4 ps on 4 pins (misses) | `signoff run`, as above |
-| clk registers, own figure | within 60 ps; macros ahead of the register mean | 335.2 to 410.6 ps (75.5 ps, misses); latest macro 15.6 ps after the mean (misses) | `make figures`, as above |
-| slew | 250 ps | 24 pins over at SS, 18 of them on the clock tree's second level (misses) | `signoff run`, as above |
+| cells | about 46,000 planned | 40,519 after synthesis; 49,580 standard cells on the final database (+7.8%) | `make synth`; `make figures`, layout with the branch-level tree |
+| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um fixed at freeze, die 47,057 um²); 58.3% on the final database | as above |
+| core clock | 941 ps at SS, hold also at FF | setup -26.79 ps at SS in mode func (18 endpoints; misses), every other mode and corner met; hold +7.96 ps at FF (estimates) | `signoff run`, layout with the branch-level tree |
+| hold margin for flat timing at the top | at least 6 ps at every corner and mode (own goal) | +7.96 ps (pass) | as above |
+| SLVT share | at most 28% of cells | 4.4% (2,173 of 49,580) | `make figures`, as above |
+| clock | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | pass | `signoff run`, as above |
+| clk registers, own figure | within 60 ps; macros ahead of the register mean | 337.9 to 394.1 ps (56.2 ps, pass); latest macro 14.6 ps ahead of the mean (pass) | `make figures`, as above |
+| slew, capacitance | 250 ps; the cells' limits | 156 data pins over 250 ps at SS, none on the clock tree; one output over its capacitance limit (misses) | `signoff run`, as above |
 | routing, DRC, LVS | clean | pass | as above |
-| static IR drop, power | 2% per rail; reported | pass; 126.8 mW at SS (estimates) | as above |
+| static IR drop, power | 2% per rail; reported | pass; 125.8 mW at SS (estimates) | as above |
 | scan shift, reset simulation | every chain shifts; no unknown control output | 16 chains, 10,334 flip-flops (pass); 2,698 samples known (pass) | `make scan-flush`, `make reset-sim`, as above |
 
-Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), on the repaired RTL's layout:
+Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), on the commit d230874 layout of the repaired RTL (the revision of the branch-level layout is not yet signed off; see Open):
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -53,14 +53,15 @@ Closed:
 
 - The RTL, its testbench, the protocol models and the whole flow to GDS and the hand-off views, at full size, for the base and for the revised pin plan. RTL freeze is declared at commit 893c190. The RTL has changed twice since: at commit 09060d1 for three testbench cases that failed on the frozen RTL (`release_order`, `control_reload`, `snapshot_after_fabric_reset`), and at commit 5ff2010 to cut the RELEASE queue to four places after the 64-place queue failed to route; `runs/rtl_repairs.rst` gives the causes. `runs/rtl_repairs/small_release_queue.patch` is that cut as first tried, against commit e770116; it is kept as a record and is not applied by the build or CI.
 - The repaired RTL laid out and signed off on both revisions (the ECO's hold stage run for the first time), with every miss listed in `signoff/pending`.
+- The clock tree's slow second level: each second-level net of clk is cut into branches of at most 8 cluster buffers within 80 um, each under a BUFx12f (commit 0740757, `runs/clock_tree.rst`). On the branch-level layout no clock pin breaks the slew limit, the clock-pin slew passes, the clk registers lie within 56.2 ps and the latest macro clock is 14.6 ps ahead of their mean; the four earlier trials on the route of that level are in `runs/routing.rst`.
 - On the frozen RTL (release 1.1 and the commit 464dcf3 flow), every sign-off check except the goals passed on both revisions.
 
 Open:
 
-- Setup on the repaired RTL's layout: -18.2 ps at SS, on the loop from the entry control's read queue through the compare start and the response's fetch to the completion queue, which crosses the die; its launching register's clock arrives 143 ps after the clock pin of the macro that it reaches.
-- The clock tree's second-level nets (`clknet_2_0_0_clk`, `clknet_2_1_0_clk`): 24 pins over the 250 ps slew limit, clock-pin slew 60.4 ps at TT, clk registers spread over 75.5 ps and the latest macro clock 15.6 ps after their mean (`make figures`, rows `clk_register_spread` and `macro_clock_lead`). They came with the resistance-aware global route, which moved those nets to M6 and M7. Four trials to keep them off that route missed (the clock nets' signal type, an incremental reroute, plain-route guides for the clock nets, double-width wires on the tree's nets; `runs/routing.rst`, section "Clock nets below the root on the resistance-aware route"), so these figures stay listed in `signoff/pending`. Each BUFx12f of that level drives 11 to 18 leaf drivers over up to a quarter of the die, and its far sinks' slew moved between 130 and 464 ps with the route; the next step is more buffers on that level, which changes the tree stage and every stage after it. The frozen RTL's tree passed these checks.
-- The route repair's second round repairs on an estimate that read -1.98 ps where its detailed route's extraction read -52.21 ps. In a fresh session that estimate gives the clock nets, which keep their detailed wires, no wire load; how the stage's own estimate treats them, and a way to time the tree from its extraction there, are open (`runs/routing.rst`, section "Estimate of the route repair's second round").
-- The revision's frozen placement: the ECO's port repair resized a repeater of the base that legalization then moved. `eco/eco_place.tcl` now gives such a cell its own master and place back (commit e73ca91); a scratch copy of the stage exercised that path, and the ECO has not been run again on the final database since. The revision's `m_axi_awvalid` output missed its budget by 3.0 ps: the ECO repairs the port paths on placement estimates with a 10 ps margin, and the route of that moved port took more; no repair on the ECO's extraction has been written.
+- Setup on the repaired RTL's layout: -26.8 ps at SS on 18 endpoints, worst from `u_compare.merge_error_q_reg` in the east through 26 cells, all SLVT, to `u_line_table.update_target[1]_reg` in the west. The commit d230874 layout missed by 18.2 ps on 128 endpoints, on the loop from the entry control's read queue through the compare start and the response's fetch to the completion queue, whose launching register's clock then came 143 ps after its macro's. Both worst paths cross the die; the clock tree is no longer their cause (below).
+- Electrical limits: 156 data pins over the 250 ps slew limit at SS and one output (`_38388_/Y`) over its capacitance limit. The route repair stage, whose repair on the extraction buffered such nets, left the way to the final database (commit 2ffcc44) after its new global route of every signal net took this layout from -41.48 to -194.47 ps (`runs/routing.rst`, section "Branch level below the tree's second level"); `route_eco`'s slew step resizes drivers only and left 97 nets. A buffering repair on the extraction with only the changed nets routed again is the next step. `flow/route_repair.tcl` is kept and runs as `make route_repair`; it was last on the way to the final database at commit 8109e52.
+- The route repair stage's second round repaired on an estimate that read -1.98 ps where the extraction of the commit d230874 layout read -52.21 ps, and in a fresh session that estimate gives the clock nets no wire load (`runs/routing.rst`, section "Estimate of the route repair's second round"). The stage is off the way to the final database, so the question concerns it alone.
+- The revision on the branch-level layout: not yet signed off. Its ECO places with `eco/eco_place.tcl`, which gives a resized base cell that legalization moved its own master and place back (commit e73ca91; in this layout's ECO, two resizes were undone so), and `eco/eco_hold.tcl` now resizes cells on the worst port path on the ECO route's extraction, a base cell only within its own place (commit 8109e52), for the `m_axi_awvalid` output that missed its budget by 3.0 ps on the commit d230874 layout.
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
 - `runs/signoff.csv` still holds the frozen RTL's figures; it is renewed by a `--record` run once the repaired design passes its timing and electrical checks.
 - One `make signoff` from a clean checkout, and a release from it. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL.
@@ -77,7 +78,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `stitch`, `place` | synthesis to detailed placement, each stage saving `build/flow/STAGE.odb`; a stage reruns when the content of its inputs changes |
-| `make cts`, `cts_repair`, `global_route`, `detail_route`, `route_repair`, `route_eco`, `route_registers`, `route_clock`, `route_hold`, `final`, `gds` | clock tree, its repair, routing, repair on the routed database, the last repairs on its extraction, the clock groups balanced on that extraction, the hold margin, the final database, DEF and netlist, and the GDS (the stages are described in `doc/plan.rst`, Implementation flow) |
+| `make cts`, `cts_repair`, `global_route`, `detail_route`, `route_eco`, `route_registers`, `route_clock`, `route_hold`, `final`, `gds` | clock tree, its repair, routing, the repairs on the detailed route's extraction, the clock groups balanced on that extraction, the hold margin, the final database, DEF and netlist, and the GDS (the stages are described in `doc/plan.rst`, Implementation flow) |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at the slow and fast corners (one session a corner), netlist and SDC by mode, in `build/flow/views` |
 | `make signoff` | everything above, then the sign-off command and the project's own checks, then the ECO's sign-off (`eco-signoff`) |
 | `make eco`, `eco-views`, `eco-signoff` | the revised pin plan as an ECO on the routed base database (`eco/`, into `build/eco`, with the hold stage `eco_hold` last), its views, and its sign-off run with the floorplan check of the revised pin sides |
