@@ -390,11 +390,9 @@ misses stand on the base, each listed in ``signoff/pending`` with its figure:
   capacitance limit; no clock pin is over, and the clock-pin slew passes
 * the rate at the round-trip bound, 4.009 cycles per operation against 4.0
 
-The revision's figures in these notes are those of the commit d230874 layout
-(section Layout of the repaired RTL of the same record): output setup -3.0 ps
-at SS on ``m_axi_awvalid`` against its 489 ps budget, and one repeater of the
-base moved by the ECO's legalization; the revision of the branch-level layout
-is not signed off.
+The revision (run record ECO for the revised pin plan, section Revision on the
+branch-level layout) keeps these misses of the base, setup -28.6 ps on the same
+path; its moved ports meet their budgets and its base is kept.
 
 Hold keeps at least 6 ps at every corner and mode, a goal of both sign-off
 configurations, because flat timing at a top has read the hold inside an ASAP7
@@ -403,7 +401,7 @@ on closing, ASAP7). The base holds +7.96 ps at FF, +12.46 ps at TT and
 +20.33 ps at SS. The ``route_hold`` stage gives the margin after the clock
 balance, with a delay cell on each endpoint under 8 ps at FF, and the ECO's
 ``eco_hold`` stage gives the revision the same target after its route.
-The revision holds +7.90 ps at FF after it. The top should still time the block flat at FF, and the
+The revision holds +7.85 ps at FF after it. The top should still time the block flat at FF, and the
 Liberty views carry the paths as they are.
 
 The revision's sign-off configuration is ``signoff/teasel_cwe_eco.toml``; its

@@ -645,3 +645,73 @@ the run was repeated on the same database and ended::
     SIGNOFF OPEN teasel_cwe_eco (not signed off): 23 passed; open: frozen, slack, clocks, electrical, goals, record; not applicable: lock, antenna, rebuilt, levels, faults
 
 IR drop passes; power 127.0 mW at SS; wire length 904,340 um (estimates).
+
+Revision on the branch-level layout
+-----------------------------------
+
+The ECO ran on the final database of the layout with the branch-level tree (run
+record Sign-off runs, section Layout with the branch-level tree), from the same
+build folder and beside the base's sign-off, as ``make eco-signoff`` (flow of
+commit 4a21dcd):
+
+* ``eco_place``: 670 pins moved to the east edge below the notch, 250
+  repeaters on wires over 120 um, repair cones of 3,937 cells. The port repair
+  resized three cells of the base; legalization moved two of them
+  (``_34219_``, NOR2x1, and ``place13089``, BUFx6f, both on the
+  ``m_axi_awvalid`` path), and the stage gave both their own master and place
+  back (``eco: 2 resizes undone``), so the placement estimate of the
+  ``m_axi_aw*`` outputs stayed at +5.7 ps, under the 10 ps margin.
+
+The two new guards of ``eco/eco_hold.tcl`` were each run once on a bad input in
+a scratch session on an ECO-placed database of an earlier layout: the in-place
+filter refused BUFx24 for a BUFx2 (``place17580``) whose right neighbour abuts
+it and allowed its own master, and the moved-cell guard stopped with
+``eco_hold: 1 cells of the base moved`` after ``place13089`` was shifted by one
+site.
+
+Stages and sign-off (flow of commit 4a21dcd, ``make eco-signoff``, 6,164 s in
+all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+     - result
+   * - ``eco_route``
+     - 3,572
+     - one DRT-1231 (no access point at ``u_compare.merge_line_q[16]_reg/D``,
+       a net that the ECO did not touch): its wires destroyed and the route run
+       again; that route then stayed at 89 violations from its 4th iteration
+       to its 64th, in the east below the notch (shorts and spacing on M2 to
+       M6, cut spacing on V5 at the new pins). Extracted -28.87 ps setup,
+       +6.10 ps hold; routed ports: ``m_axi_aw*`` outputs -0.5 ps
+   * - ``eco_hold``
+     - 1,327
+     - port setup on the extraction: ``_34218_`` AND2x2 to AND2x4 (-0.53 to
+       +14.53 ps) and ``fanout20018`` BUFx3 to BUFx4f (+22.89 ps), both in
+       place; 30 delay cells; 65 nets routed again, and that route cleared
+       the 89 violations (81, 4, 3, 1, 1, 0). Extracted -28.62 ps setup,
+       +7.85 ps hold; ``m_axi_aw*`` outputs +23.5 ps
+   * - views, GDS
+     - 90 + 82, about 8 minutes
+     - LEF check of the revised sides passes; ``make check-floorplan-eco``
+       passes
+
+The stage's own report after its delay cells and before their route read
+-1130.85 ps of setup, where the extraction after the route read -28.62 ps;
+that figure was not traced.
+
+``signoff run signoff/teasel_cwe_eco.toml`` ended::
+
+    SIGNOFF FAIL teasel_cwe_eco (not signed off): 24 passed; failed: frozen, clocks, electrical; open: slack, goals, record
+
+* frozen and clocks failed only on their pending rows, which nothing fails
+  under any more (both rows removed): the base's placement is kept, and the
+  clock checks pass.
+* slack: setup -28.63 ps at SS in modes func and func_revised, 15 endpoints,
+  on the base's path; every port path meets its budget. Hold +7.85 ps at FF.
+* electrical: the base's data nets (159 pins over the slew limit at SS) and
+  its capacitance pin ``_38388_/Y``; the capacitance row was added.
+* cells changed 283 (limit 1,500); routing, DRC and LVS pass; power 126.1 mW
+  at SS, wire length 907,240 um (estimates).

@@ -32,16 +32,17 @@ The design is **not signed off**. The RTL was repaired after freeze (commit 0906
 | static IR drop, power | 2% per rail; reported | pass; 125.8 mW at SS (estimates) | as above |
 | scan shift, reset simulation | every chain shifts; no unknown control output | 16 chains, 10,334 flip-flops (pass); 2,698 samples known (pass) | `make scan-flush`, `make reset-sim`, as above |
 
-Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), on the commit d230874 layout of the repaired RTL (the revision of the branch-level layout is not yet signed off; see Open):
+Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), on the same layout:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frozen base | ports, logic, clock tree, pins, outline and placement kept | one resized repeater of the base moved by legalization (misses; the ECO placement of commit e73ca91 undoes such a move and has not been signed off); the rest kept | `signoff run`, ECO on the repaired RTL's layout (`runs/eco.rst`) |
-| cells changed | at most 1,500 | 286 by the sign-off command's count (the ECO's logs: 250 repeaters and 33 hold delay cells added, 2 cells resized) | as above |
-| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | `m_axi_awvalid` output misses by 3.0 ps at SS; the other moved ports meet theirs | as above |
-| core clock | 941 ps at SS, hold also at FF | setup -17.85 ps at SS (misses, the base's loop); hold +7.90 ps at FF (estimates) | as above |
-| hold margin for flat timing at the top | at least 6 ps (own goal) | +7.90 ps (pass) | as above |
-| slew, clock, IR drop, power | 250 ps; clock-pin slew 60 ps; 2% per rail; reported | the base's tree and its slew misses; IR pass; 127.0 mW (estimates) | as above |
+| frozen base | ports, logic, clock tree, pins, outline and placement kept | pass (the ECO placement undid two resizes whose cells legalization moved) | `signoff run`, ECO on the branch-level layout (`runs/eco.rst`) |
+| cells changed | at most 1,500 | 283 by the sign-off command's count (the ECO's logs: 250 repeaters and 32 hold delay cells added, 1 cell resized at placement, 2 resized in place on the route's extraction) | as above |
+| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | every moved port meets its budget (`m_axi_aw*` outputs +23.5 ps on the ECO's last extraction) | as above |
+| core clock | 941 ps at SS, hold also at FF | setup -28.63 ps at SS (15 endpoints, misses, the base's path); hold +7.85 ps at FF (estimates) | as above |
+| hold margin for flat timing at the top | at least 6 ps (own goal) | +7.85 ps (pass) | as above |
+| clock, IR drop, power | clock-pin slew 60 ps; 2% per rail; reported | pass; IR pass; 126.1 mW (estimates) | as above |
+| slew, capacitance | 250 ps; the cells' limits | the base's misses: 159 data pins over 250 ps at SS, one output over its capacitance limit | as above |
 | routing, DRC, LVS | clean | pass | as above |
 | views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | as above |
 
@@ -52,16 +53,16 @@ The macros have typical-only timing views, so every slack, power and IR figure i
 Closed:
 
 - The RTL, its testbench, the protocol models and the whole flow to GDS and the hand-off views, at full size, for the base and for the revised pin plan. RTL freeze is declared at commit 893c190. The RTL has changed twice since: at commit 09060d1 for three testbench cases that failed on the frozen RTL (`release_order`, `control_reload`, `snapshot_after_fabric_reset`), and at commit 5ff2010 to cut the RELEASE queue to four places after the 64-place queue failed to route; `runs/rtl_repairs.rst` gives the causes. `runs/rtl_repairs/small_release_queue.patch` is that cut as first tried, against commit e770116; it is kept as a record and is not applied by the build or CI.
-- The repaired RTL laid out and signed off on both revisions (the ECO's hold stage run for the first time), with every miss listed in `signoff/pending`.
+- The repaired RTL laid out and signed off on both revisions, last with the branch-level tree (commit 4a21dcd flow), with every miss listed in `signoff/pending`.
 - The clock tree's slow second level: each second-level net of clk is cut into branches of at most 8 cluster buffers within 80 um, each under a BUFx12f (commit 0740757, `runs/clock_tree.rst`). On the branch-level layout no clock pin breaks the slew limit, the clock-pin slew passes, the clk registers lie within 56.2 ps and the latest macro clock is 14.6 ps ahead of their mean; the four earlier trials on the route of that level are in `runs/routing.rst`.
 - On the frozen RTL (release 1.1 and the commit 464dcf3 flow), every sign-off check except the goals passed on both revisions.
 
 Open:
 
 - Setup on the repaired RTL's layout: -26.8 ps at SS on 18 endpoints, worst from `u_compare.merge_error_q_reg` in the east through 26 cells, all SLVT, to `u_line_table.update_target[1]_reg` in the west. The commit d230874 layout missed by 18.2 ps on 128 endpoints, on the loop from the entry control's read queue through the compare start and the response's fetch to the completion queue, whose launching register's clock then came 143 ps after its macro's. Both worst paths cross the die; the clock tree is no longer their cause (below).
-- Electrical limits: 156 data pins over the 250 ps slew limit at SS and one output (`_38388_/Y`) over its capacitance limit. The route repair stage, whose repair on the extraction buffered such nets, left the way to the final database (commit 2ffcc44) after its new global route of every signal net took this layout from -41.48 to -194.47 ps (`runs/routing.rst`, section "Branch level below the tree's second level"); `route_eco`'s slew step resizes drivers only and left 97 nets. A buffering repair on the extraction with only the changed nets routed again is the next step. `flow/route_repair.tcl` is kept and runs as `make route_repair`; it was last on the way to the final database at commit 8109e52.
+- Electrical limits: 156 data pins over the 250 ps slew limit at SS and one output (`_38388_/Y`) over its capacitance limit. The route repair stage, whose repair on the extraction buffered such nets, left the way to the final database (commit 2ffcc44) after its new global route of every signal net took this layout from -41.48 to -194.47 ps (`runs/routing.rst`, section "Branch level below the tree's second level"); `route_eco`'s slew step resizes drivers only and left 97 nets. A buffering repair on the extraction with only the changed nets routed again is the next step: in a scratch session on the final database's extraction, `repair_design` found the 97 slew and 1 capacitance violations and inserted 49 buffers in 97 nets (not routed, so not measured). `flow/route_repair.tcl` is kept and runs as `make route_repair`; it was last on the way to the final database at commit 8109e52.
 - The route repair stage's second round repaired on an estimate that read -1.98 ps where the extraction of the commit d230874 layout read -52.21 ps, and in a fresh session that estimate gives the clock nets no wire load (`runs/routing.rst`, section "Estimate of the route repair's second round"). The stage is off the way to the final database, so the question concerns it alone.
-- The revision on the branch-level layout: not yet signed off. Its ECO places with `eco/eco_place.tcl`, which gives a resized base cell that legalization moved its own master and place back (commit e73ca91; in this layout's ECO, two resizes were undone so), and `eco/eco_hold.tcl` now resizes cells on the worst port path on the ECO route's extraction, a base cell only within its own place (commit 8109e52), for the `m_axi_awvalid` output that missed its budget by 3.0 ps on the commit d230874 layout.
+- The revision's misses are the base's (setup on the same path, the data slew and the capacitance pin). Its port paths, which missed on the commit d230874 layout (`m_axi_awvalid` -3.0 ps), now meet their budgets: `eco/eco_hold.tcl` resizes cells on the worst port path on the ECO route's extraction, a base cell only within its own place (commit 8109e52), and `eco/eco_place.tcl` gives a resized base cell that legalization moved its own master and place back (commit e73ca91).
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
 - `runs/signoff.csv` still holds the frozen RTL's figures; it is renewed by a `--record` run once the repaired design passes its timing and electrical checks.
 - One `make signoff` from a clean checkout, and a release from it. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL.
