@@ -10,7 +10,7 @@ The picture (`make picture`, drawn from the final database of the repaired RTL's
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views with the flow of commit 4a21dcd (a branch level in the clock tree, and the route repair stage off the way to the final database) and signed off: its clock figures pass, it misses setup by 26.8 ps at SS on 18 endpoints, and 156 data pins break the slew limit and one output its capacitance limit (`runs/signoff.rst`, section "Layout with the branch-level tree"). The layout before it (commit d230874 flow) missed setup by 18.2 ps on 128 endpoints and broke the slew and clock limits on its tree (same record, section "Layout of the repaired RTL"). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
+The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views with the flow of commit 4a21dcd (a branch level in the clock tree, and the route repair stage off the way to the final database) and signed off: its clock figures pass, it misses setup by 26.8 ps at SS on 18 endpoints, and 156 data pins break the slew limit and one output its capacitance limit (`runs/signoff.rst`, section "Layout with the branch-level tree"). Its revision for the new pin plan keeps the base and meets every port budget, with the base's misses (`runs/eco.rst`). The layout before it (commit d230874 flow) missed setup by 18.2 ps on 128 endpoints and broke the slew and clock limits on its tree (same record, section "Layout of the repaired RTL"). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
 
 | target | limit | measured | run |
 |---|---|---|---|
