@@ -14,7 +14,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_eco route_registers route_clock route_hold final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_slew route_eco route_registers route_clock route_hold final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place
 
@@ -43,7 +43,8 @@ $(eval $(call inputs,global_route,$(BUILD)/cts_repaired.odb flow/global_route.tc
 $(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl flow/route_common.tcl,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_extract,$(BUILD)/route.odb flow/route_extract.tcl,COMMON|ROUTING))
 $(eval $(call inputs,route_repair,$(BUILD)/route.odb $(BUILD)/route.spef flow/route_repair.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,route_eco,$(BUILD)/route.odb $(BUILD)/route.spef flow/route_eco.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,route_slew,$(BUILD)/route.odb $(BUILD)/route.spef flow/route_slew.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,route_eco,$(BUILD)/route_slew.odb $(BUILD)/route_slew.spef flow/route_eco.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_registers,$(BUILD)/route_eco.odb $(BUILD)/route_eco.spef flow/route_registers.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_clock,$(BUILD)/route_registers.odb $(BUILD)/route_eco.spef flow/route_clock.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_hold,$(BUILD)/route_clock.odb $(BUILD)/route_clock.spef flow/route_hold.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
@@ -109,6 +110,13 @@ $(BUILD)/route_repaired.odb: $(BUILD)/route_repair.md5
 
 # The route repair stage writes its extraction beside its database.
 $(BUILD)/route_repaired.spef: $(BUILD)/route_repaired.odb ;
+
+$(BUILD)/route_slew.odb: $(BUILD)/route_slew.md5
+	@$(call run_stage,$(OPENROAD) flow/route_slew.tcl,route_slew)
+	@grep -E '^route_slew:|^(worst slack|tns)|Number of violations|RSZ-00' $(LOGS)/route_slew.log | tail -n 16
+
+# The slew stage writes its extraction beside its database.
+$(BUILD)/route_slew.spef: $(BUILD)/route_slew.odb ;
 
 $(BUILD)/route_eco.odb: $(BUILD)/route_eco.md5
 	@$(call run_stage,$(OPENROAD) flow/route_eco.tcl,route_eco)
@@ -196,6 +204,7 @@ cts_repair: $(BUILD)/cts_repaired.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/route.odb
 route_extract: $(BUILD)/route.spef
+route_slew: $(BUILD)/route_slew.odb
 route_repair: $(BUILD)/route_repaired.odb
 route_eco: $(BUILD)/route_eco.odb
 route_registers: $(BUILD)/route_registers.odb
