@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # SETTINGS OF THIS STAGE
 # The clock tree's balance step measures on placement estimates, which underrate the long pads
 # between some leaf buffers and their tree buffer and the clock-gate clones in the compare array.
-# This stage moves the late clock groups earlier on the route's own extraction:
+# This stage moves clock groups on the route's own extraction:
 # 1. Each late group's driver (leaf buffer, clock-gate clone or macro clock buffer) and the delay
 #    buffers that feed it alone take their SLVT twin, driver first, until the group arrives in the
 #    window. Then the earliest groups take RVT twins the same way, so that the window's start moves
@@ -17,6 +17,8 @@ set block [ord::get_db_block]
 #    times every step exactly. Steps that break the setup or hold floors are given back, last first.
 # 2. A group still late after that loses delay buffers next to its driver, as many as its measured
 #    lateness needs, and only the clock nets that join the remaining cells are routed again.
+# 3. The setup paths still under the target move their launching group earlier or their capturing
+#    group later (useful skew), inside the same window and floors.
 # A group's latest register may arrive at most register_skew_limit - window_guard after the
 # earliest register, the project's own clock figure.
 set register_skew_limit 60.0
@@ -33,6 +35,12 @@ set hold_floor 1.0
 # A removed delay buffer moves its group's registers earlier by its measured delay. Each path from
 # or to those registers must keep this much slack (ps) with the other groups' moves counted.
 set removal_margin 5.0
+# Useful skew on the worst setup paths (step 3): the endpoints under skew_target (ps) move their
+# clocks, at most skew_rounds moves, each of which must raise its endpoint by skew_gain (ps). The
+# target leaves room for the new route of the nets that the hold stage changes.
+set skew_target 5.0
+set skew_rounds 30
+set skew_gain 0.5
 
 foreach corner {slow fast} {
     read_spef -corner $corner $build/route_eco.spef
@@ -429,8 +437,204 @@ dict for {driver plan} $removals {
     lappend dirty $source
 }
 
-if {$removed} {
-    puts "route_clock: $removed delay buffers removed"
+# 3. USEFUL SKEW
+# The tree balances its groups on placement estimates, and a setup path may still launch from one
+# of the latest groups and end at one of the earliest: the worst path of the branch-level layout
+# launched from a group behind two delay buffers, 56 ps after the group that captured it, and
+# crossed the die. The endpoint with the worst setup slack moves a clock, one step at a time: the
+# launching group's chain takes an SLVT twin (earlier), the capturing group's chain an RVT twin
+# (later), or the capturing group gets a delay buffer after its driver (later; one per group, its
+# nets routed again below). A macro's clock buffer moves like a group's driver; a driver of both
+# registers and a macro does not move. Every step is timed with the move in, and the one kept
+# raises the endpoint's slack most, by skew_gain at least, with the design's worst setup slack not
+# lower, hold at its floor, every register in the window and every macro clock ahead of the
+# registers' mean. The twins time exactly. A delay buffer's nets have no extracted wires until the
+# extraction at the end of this stage, so its trial figures are estimates, which that extraction
+# replaces.
+proc group_driver {pin} {
+    global groups macro_pins
+    # A port is no instance pin.
+    if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} {
+        return ""
+    }
+    set inst [$db_pin getInst]
+    set clock_iterm ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clock_iterm $iterm
+        }
+    }
+    if {$clock_iterm eq ""} {
+        return ""
+    }
+    set driver [driver_of [$clock_iterm getNet]]
+    if {$driver eq "NULL" || !([dict exists $groups [$driver getName]] || [dict exists $macro_pins [$driver getName]])} {
+        return ""
+    }
+    return [$driver getName]
+}
+# Whether the registers lie in the window and every macro clock ahead of their mean.
+proc skew_legal {} {
+    global macro_pins register_skew_limit window_guard macro_guard
+    lassign [span] first last mean
+    if {$last - $first > $register_skew_limit - $window_guard} {
+        return 0
+    }
+    dict for {driver pins} $macro_pins {
+        if {[latest $pins] > $mean - $macro_guard} {
+            return 0
+        }
+    }
+    return 1
+}
+set skew_pads {}
+set skew_steps 0
+proc add_pad {driver} {
+    global block skew_pads leaf_buffer
+    set driver_inst [$block findInst $driver]
+    set master [$driver_inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+        set master [[ord::get_db] findMaster $leaf_buffer]
+    }
+    set name clkskew_[dict size $skew_pads]
+    set pad [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set group_net ""
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set group_net [$iterm getNet]
+        }
+    }
+    set loads {}
+    foreach iterm [$group_net getITerms] {
+        if {[$iterm getInst] ne $driver_inst} {
+            lappend loads $iterm
+        }
+    }
+    [$pad findITerm A] connect $group_net
+    [$pad findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $pad setLocation {*}[$driver_inst getLocation]
+    $pad setPlacementStatus PLACED
+    dict set skew_pads $driver $name
+}
+proc remove_pad {driver} {
+    global block skew_pads
+    set pad [$block findInst [dict get $skew_pads $driver]]
+    set source [[$pad findITerm A] getNet]
+    set net [[$pad findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $pad} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $pad
+    foreach iterm $loads {
+        $iterm connect $source
+    }
+    odb::dbNet_destroy $net
+    dict unset skew_pads $driver
+}
+# The moves open to a group: {do undo} command pairs, the nearest chain cell without the flavour
+# first.
+proc skew_moves {driver flavour} {
+    global block skew_pads
+    set moves {}
+    foreach inst [chain [$block findInst $driver]] {
+        set twin [flavour_twin [$inst getMaster] $flavour]
+        if {$twin ne ""} {
+            lappend moves [list [list swap $inst $twin] [list swap $inst [[$inst getMaster] getName]] \
+                "[$inst getName] to $twin"]
+            break
+        }
+    }
+    if {$flavour eq "R" && ![dict exists $skew_pads $driver]} {
+        lappend moves [list [list add_pad $driver] [list remove_pad $driver] "a delay buffer after $driver"]
+    }
+    return $moves
+}
+# The endpoint's slack, the design's worst setup and hold slack, and whether the clocks stay legal,
+# with the move in.
+proc skew_trial {endpoint driver sinks_of} {
+    measure_group $driver $sinks_of
+    return [list [get_property $endpoint slack_max] [worst max] [worst min] [skew_legal]]
+}
+
+measure
+for {set round 0} {$round < $skew_rounds} {incr round} {
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    set slack [get_property $path_end slack]
+    if {$slack >= $skew_target} break
+    # The pin outlives the path end, which the next search frees.
+    set endpoint [get_property $path_end endpoint]
+    set launch [group_driver [get_property $path_end startpoint]]
+    set capture [group_driver [get_property $path_end endpoint]]
+    set design_setup [worst max]
+    set candidates {}
+    foreach driver [list $launch $capture] flavour {SL R} {
+        if {$driver eq "" || ([dict exists $macro_pins $driver] && [dict exists $groups $driver])} continue
+        set sinks_of [expr {[dict exists $groups $driver] ? "groups" : "macro_pins"}]
+        foreach move [skew_moves $driver $flavour] {
+            lappend candidates [list $driver $sinks_of {*}$move]
+        }
+    }
+    set best ""
+    set best_slack [expr {$slack + $skew_gain}]
+    foreach candidate $candidates {
+        lassign $candidate driver sinks_of do undo text
+        {*}$do
+        lassign [skew_trial $endpoint $driver $sinks_of] trial setup hold legal
+        {*}$undo
+        measure_group $driver $sinks_of
+        puts [format "route_clock: skew trial: %s: endpoint %.2f ps, setup %.2f ps, hold %.2f ps%s" $text $trial $setup $hold \
+            [expr {$legal ? "" : ", clocks out of their window"}]]
+        if {$trial >= $best_slack && $setup >= $design_setup - 0.01 && $hold >= $hold_limit && $legal} {
+            set best_slack $trial
+            set best $candidate
+        }
+    }
+    if {$best eq ""} {
+        puts [format "route_clock: skew: no move raises %s (%.2f ps)" [get_full_name $endpoint] $slack]
+        break
+    }
+    lassign $best driver sinks_of do undo text
+    {*}$do
+    measure_group $driver $sinks_of
+    incr skew_steps
+    puts [format "route_clock: skew: %s %.2f -> %.2f ps with %s" [get_full_name $endpoint] $slack $best_slack $text]
+}
+set pads [dict size $skew_pads]
+if {$pads} {
+    # The delay buffers take a legal place among locked neighbours, next to their driver.
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![string match clkskew_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {driver name} $skew_pads {
+        set pad [$block findInst $name]
+        lappend dirty [[$pad findITerm A] getNet] [[$pad findITerm Y] getNet]
+    }
+}
+lassign [span] first last mean
+puts [format "route_clock: skew: %d moves, %d delay buffers; clk registers from %.1f to %.1f ps, mean %.1f ps; setup %.2f ps, hold %.2f ps" \
+    $skew_steps $pads $first $last $mean [worst max] [worst min]]
+
+if {$removed || $pads} {
+    puts "route_clock: $removed delay buffers removed, $pads added"
     route_again $block $dirty route_clock
 }
 check_placement -verbose
