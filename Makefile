@@ -47,7 +47,7 @@ $(eval $(call inputs,route_slew,$(BUILD)/route.odb $(BUILD)/route.spef flow/rout
 $(eval $(call inputs,route_eco,$(BUILD)/route_slew.odb $(BUILD)/route_slew.spef flow/route_eco.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_registers,$(BUILD)/route_eco.odb $(BUILD)/route_eco.spef flow/route_registers.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_clock,$(BUILD)/route_registers.odb $(BUILD)/route_eco.spef flow/route_clock.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,route_hold,$(BUILD)/route_clock.odb $(BUILD)/route_clock.spef flow/route_hold.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,route_hold,$(BUILD)/route_clock.odb $(BUILD)/route_clock.spef flow/route_hold.tcl flow/route_common.tcl flow/slew_repair.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,final,$(BUILD)/route_hold.odb flow/final.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
 
 # STAGES
