@@ -184,21 +184,21 @@ Later runs will replace them.
      - insertion delay at SS
      - run
    * - ``clk`` registers (10,003 pins)
-     - 337.9 to 394.1 ps, mean 365.7 ps, spread 56.2 ps
+     - 335.3 to 392.4 ps, mean 363.7 ps, spread 57.1 ps
      - ``make figures DB=build/flow/final.odb`` on the repaired RTL's layout
-       with the branch-level tree, extracted (run record Sign-off runs,
-       section Layout with the branch-level tree)
+       with the slew stage and useful skew, extracted (run record Sign-off
+       runs, section Layout with the slew stage and useful skew)
    * - ``clk`` macros (15 pins)
-     - 301.8 to 351.1 ps, mean 326.6 ps (39.1 ps ahead of the registers'
-       mean; the latest pin, ``u_compare.g_array[0].u_high`` ``clk``, 14.6 ps
-       ahead of it)
+     - 300.3 to 354.5 ps, mean 326.3 ps (37.4 ps ahead of the registers'
+       mean; the latest pin, ``u_compare.g_array[0].u_low`` ``clk``, behind
+       the useful-skew step's delay buffer, 9.3 ps ahead of it)
      - as above
    * - ``clk`` port registers
-     - within 26.3 ps of their mean at SS (mean 341.2 ps by the sign-off
-       command's own measure), 19.0 ps at TT, 14.2 ps at FF
+     - within 26.9 ps of their mean at SS (mean 339.3 ps by the sign-off
+       command's own measure), 19.5 ps at TT, 14.5 ps at FF
      - ``signoff run signoff/teasel_cwe.toml`` on the same database
    * - ``hclk`` registers (335 pins)
-     - 129.0 to 157.6 ps, mean 147.6 ps
+     - 127.4 to 155.9 ps, mean 145.6 ps
      - ``make figures DB=build/flow/final.odb``, as for ``clk``
 
 Insertion at the fast corner is not recorded apart from the port registers'
@@ -208,15 +208,15 @@ The top's tree must allow for these points.
 
 * The port budgets count from the registers' mean arrival. A register at the
   top that talks to the block should get its edge about as late as the block's
-  mean, about 366 ps after the edge at the ``clk`` pin on the run above, and
-  about 148 ps after the ``hclk`` pin. The top's tree builder must be given
+  mean, about 364 ps after the edge at the ``clk`` pin on the run above, and
+  about 146 ps after the ``hclk`` pin. The top's tree builder must be given
   these figures as the insertion delay of the two pins, or it will balance the
   pins themselves against the top's registers.
 * The Liberty views are written with the tree propagated, so their arcs from
   the clock pins already contain the insertion delay.
 * The specification allows the block's port registers 47 ps (5% of the period)
-  around their mean. On the run above they stay within 26.3 ps at every
-  corner, and all ``clk`` registers within 56.2 ps at SS, inside the
+  around their mean. On the run above they stay within 26.9 ps at every
+  corner, and all ``clk`` registers within 57.1 ps at SS, inside the
   project's own 60 ps figure.
 
 Resets
@@ -397,8 +397,9 @@ path; its moved ports meet their budgets and its base is kept.
 Hold keeps at least 6 ps at every corner and mode, a goal of both sign-off
 configurations, because flat timing at a top has read the hold inside an ASAP7
 block 4 to 6 ps worse than the block timed alone (the sign-off command's notes
-on closing, ASAP7). The base holds +7.96 ps at FF, +12.46 ps at TT and
-+20.33 ps at SS. The ``route_hold`` stage gives the margin after the clock
+on closing, ASAP7). The base holds +7.16 ps at FF, +12.29 ps at TT and
++18.74 ps at SS (``signoff run signoff/teasel_cwe.toml`` on the layout with
+the slew stage and useful skew). The ``route_hold`` stage gives the margin after the clock
 balance, with a delay cell on each endpoint under 8 ps at FF, and the ECO's
 ``eco_hold`` stage gives the revision the same target after its route.
 The revision holds +7.85 ps at FF after it. The top should still time the block flat at FF, and the

@@ -548,6 +548,18 @@ The tree is built from the sinks up (``flow/cts.tcl``):
   loses delay buffers next to its driver, with the paths to and from its
   registers checked with every planned move counted. The target is the
   project's own clock figure: all clk registers within 60 ps, less 3 ps.
+* Useful skew on the route's extraction. The same stage then takes the
+  endpoint with the worst setup slack, while it is under 5 ps, and moves a
+  clock one step: an SLVT twin in the launching group's chain (earlier), an
+  RVT twin in the capturing group's chain (later), or a delay buffer after the
+  capturing group's driver (later, one per group, its two nets routed again).
+  A macro's clock buffer moves like a group's driver. The step kept is the one
+  that raises the endpoint most, by 0.5 ps at least, with the design's worst
+  setup slack not lower, hold at its floor, every register inside the window
+  above and every macro clock ahead of the registers' mean. The balance alone
+  leaves a path free to launch from one of the latest groups and end at one of
+  the earliest: on the branch-level layout the worst path launched 56 ps after
+  its capture and crossed the die.
 
 The budget follows from the sinks. A leaf driver adds about 50 ps (gate clone)
 or 45 ps (leaf buffer) to the root tree's arrival at its input, so a gate
@@ -729,25 +741,37 @@ content of its inputs changes.
    * - ``detail_route``, ``route_extract``
      - fill, detailed route with antenna repair, and the SPEF in a session of
        its own
+   * - ``route_slew``
+     - the nets over the slew or capacitance limit on the extraction of the
+       detailed route: each driver resized to the smallest member of its family
+       that brings every pin of its net to 85% of the limit, a buffer beside a
+       register for its far loads, and the resizer's buffering, to a 15% margin,
+       for the nets that are left. Registers and macros keep their masters. Only
+       the changed cells move, only their nets are routed again, and the stage
+       extracts its route
    * - ``route_eco``
-     - the misses mended on the extraction of the detailed route, which the
-       timer reads as the sign-off command does: slow nets' drivers resized,
-       setup repaired by resizing alone, and a delay cell for each endpoint
-       under 4 ps of hold where the setup slack through it stays at 8 ps. Only
-       the changed cells move, and only their nets are routed again
+     - the misses mended on the extraction of the slew stage's route, which the
+       timer reads as the sign-off command does: setup repaired by resizing
+       alone, and a delay cell for each endpoint under 4 ps of hold where the
+       setup slack through it stays at 8 ps. Only the changed cells move, and
+       only their nets are routed again
    * - ``route_registers``
      - the registers at the ends of the paths under 8 ps of setup slack take
        their SLVT twin, where their pins hold by at least 10 ps. The twin has
        the same footprint, so no wire changes
    * - ``route_clock``
-     - each clock group balanced on the extraction (see Clocking). A step is
-       kept only where setup keeps 0.5 ps and hold 1 ps, and the paths of a
-       group that loses delay buffers must keep 5 ps with every planned move
-       counted
+     - each clock group balanced on the extraction, then useful skew on the
+       worst setup paths (see Clocking). A step is kept only where setup keeps
+       0.5 ps and hold 1 ps, and the paths of a group that loses delay buffers
+       must keep 5 ps with every planned move counted
    * - ``route_hold``
-     - a delay cell for each endpoint under 8 ps of hold at FF, where the setup
-       slack through it stays at 15 ps, on the extraction of the balanced
-       clock. Only the new cells move, and only their nets are routed again
+     - on the extraction of the balanced clock, the driver of each net still
+       over the slew limit resized (``flow/slew_repair.tcl``) and the cells of
+       the worst setup paths resized, up to 15 ps of setup slack or 40 cells,
+       then a delay cell
+       for each endpoint under 8 ps of hold at FF, where the setup slack through
+       it stays at 15 ps. Only the changed cells move, and only their nets are
+       routed again
    * - ``final``, ``gds``, ``views``
      - the final database, DEF, netlist and SPEF, the GDS, and the hand-off
        views, one session a corner

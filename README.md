@@ -6,11 +6,11 @@ The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) in an L-shaped out
 
 ![Routed design](runs/routed.png)
 
-The picture (`make picture`, drawn from the final database of the repaired RTL's layout with the branch-level clock tree, commit 4a21dcd flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7.
+The picture (`make picture`, drawn from the final database of the repaired RTL's layout with the slew stage and useful skew, commit aa1e11a flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views with the flow of commit 4a21dcd (a branch level in the clock tree, and the route repair stage off the way to the final database) and signed off: its clock figures pass, it misses setup by 26.8 ps at SS on 18 endpoints, and 156 data pins break the slew limit and one output its capacitance limit (`runs/signoff.rst`, section "Layout with the branch-level tree"). Its revision for the new pin plan keeps the base and meets every port budget, with the base's misses (`runs/eco.rst`). The layout before it (commit d230874 flow) missed setup by 18.2 ps on 128 endpoints and broke the slew and clock limits on its tree (same record, section "Layout of the repaired RTL"). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
+The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views with the flow of commit aa1e11a (a slew stage on the detailed route's extraction, useful skew in the clock stage, slow-driver resizing before the hold cells) and signed off as SIGNOFF OPEN: every check passes but the rate goal, with setup +4.11 ps at SS, no pin over an electrical limit and the clock figures met (`runs/signoff.rst`, section "Layout with the slew stage and useful skew"). Its revision for the new pin plan was last signed off on the layout before it (commit 4a21dcd flow), where it kept the base and met every port budget with the base's misses (`runs/eco.rst`). The layouts before it missed setup by 26.8 ps (commit 4a21dcd flow, with 156 data pins over the slew limit) and by 18.2 ps (commit d230874 flow, with slew and clock misses on its tree). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,16 +20,16 @@ The design is **not signed off**. The RTL was repaired after freeze (commit 0906
 | turnaround behind a written line | 8 cycles plus the backlog term of `doc/interface.rst` | 8 in the report's case; at most 6 over the term | as above (`runs/rtl_repairs.rst`) |
 | `m_axi_bready` low | at most 6 cycles, only after 3 B handshakes in 11 cycles | at most 4 cycles, after at least 5 | as above |
 | coverage, mutants | 90% of lines and branches; 85% and 70% caught | 100% and 100%; 100% and 95% (one survivor, `runs/rtl_repairs.rst`) | as above |
-| cells | about 46,000 planned | 40,519 after synthesis; 49,580 standard cells on the final database (+7.8%) | `make synth`; `make figures`, layout with the branch-level tree |
-| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um fixed at freeze, die 47,057 um²); 58.3% on the final database | as above |
-| core clock | 941 ps at SS, hold also at FF | setup -26.79 ps at SS in mode func (18 endpoints; misses), every other mode and corner met; hold +7.96 ps at FF (estimates) | `signoff run`, layout with the branch-level tree |
-| hold margin for flat timing at the top | at least 6 ps at every corner and mode (own goal) | +7.96 ps (pass) | as above |
-| SLVT share | at most 28% of cells | 4.4% (2,173 of 49,580) | `make figures`, as above |
-| clock | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | pass | `signoff run`, as above |
-| clk registers, own figure | within 60 ps; macros ahead of the register mean | 337.9 to 394.1 ps (56.2 ps, pass); latest macro 14.6 ps ahead of the mean (pass) | `make figures`, as above |
-| slew, capacitance | 250 ps; the cells' limits | 156 data pins over 250 ps at SS, none on the clock tree; one output over its capacitance limit (misses) | `signoff run`, as above |
+| cells | about 46,000 planned | 40,519 after synthesis; 49,840 standard cells on the final database (+8.3%) | `make synth`; `make figures`, layout with the slew stage and useful skew |
+| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um fixed at freeze, die 47,057 um²); 58.4% on the final database | as above |
+| core clock | 941 ps at SS, hold also at FF | setup +4.11 ps at SS (pass); hold +7.16 ps at FF, +12.29 ps at TT, +18.74 ps at SS (estimates) | `signoff run`, layout with the slew stage and useful skew |
+| hold margin for flat timing at the top | at least 6 ps at every corner and mode (own goal) | +7.16 ps (pass) | as above |
+| SLVT share | at most 28% of cells | 4.4% (2,185 of 49,840) | `make figures`, as above |
+| clock | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | 26.9 ps at SS; 57.7 ps (pass) | `signoff run`, as above |
+| clk registers, own figure | within 60 ps; macros ahead of the register mean | 335.3 to 392.4 ps (57.1 ps, pass); latest macro 9.3 ps ahead of the mean (pass) | `make figures`, as above |
+| slew, capacitance | 250 ps; the cells' limits | no pin over (pass) | `signoff run`, as above |
 | routing, DRC, LVS | clean | pass | as above |
-| static IR drop, power | 2% per rail; reported | pass; 125.8 mW at SS (estimates) | as above |
+| static IR drop, power | 2% per rail; reported | pass; 125.7 mW at SS (estimates) | as above |
 | scan shift, reset simulation | every chain shifts; no unknown control output | 16 chains, 10,334 flip-flops (pass); 2,698 samples known (pass) | `make scan-flush`, `make reset-sim`, as above |
 
 Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), on the same layout:
@@ -56,15 +56,14 @@ Closed:
 - The repaired RTL laid out and signed off on both revisions, last with the branch-level tree (commit 4a21dcd flow), with every miss listed in `signoff/pending`.
 - The clock tree's slow second level: each second-level net of clk is cut into branches of at most 8 cluster buffers within 80 um, each under a BUFx12f (commit 0740757, `runs/clock_tree.rst`). On the branch-level layout no clock pin breaks the slew limit, the clock-pin slew passes, the clk registers lie within 56.2 ps and the latest macro clock is 14.6 ps ahead of their mean; the four earlier trials on the route of that level are in `runs/routing.rst`.
 - On the frozen RTL (release 1.1 and the commit 464dcf3 flow), every sign-off check except the goals passed on both revisions.
+- Setup, slew and capacitance on the repaired RTL's layout (commits f4899f3, 34886bf, aa1e11a; run record Routing, section "Slew stage and useful skew on the branch-level layout"). A `route_slew` stage mends the nets over the slew or capacitance limit on the detailed route's extraction (driver resizing, the resizer's buffering, repeaters on long nets that the buffering left), with only the changed nets routed again: 282 pins over the slew limit to 6 and the capacitance pin to none. `route_clock` gained useful skew: the worst setup endpoint's launching group takes an SLVT twin, its capturing group an RVT twin or a delay buffer after its driver, inside the 57 ps register window and with the macros ahead of the register mean; the die-crossing path from `u_compare.merge_error_q_reg` to `u_line_table.update_target` went from -24.13 to +4.29 ps on the stage's extraction, its launching group having been 56 ps later than its capturing group. `route_hold` resizes the drivers of the nets still over the slew limit (three BUFx2 that the buffering placed 90 to 120 um from their loads) and the worst setup paths' cells before its delay cells. The base signs off OPEN with setup +4.11 ps, hold +7.16 ps and no electrical miss.
 
 Open:
 
-- Setup on the repaired RTL's layout: -26.8 ps at SS on 18 endpoints, worst from `u_compare.merge_error_q_reg` in the east through 26 cells, all SLVT, to `u_line_table.update_target[1]_reg` in the west. The commit d230874 layout missed by 18.2 ps on 128 endpoints, on the loop from the entry control's read queue through the compare start and the response's fetch to the completion queue, whose launching register's clock then came 143 ps after its macro's. Both worst paths cross the die; the clock tree is no longer their cause (below).
-- Electrical limits: 156 data pins over the 250 ps slew limit at SS and one output (`_38388_/Y`) over its capacitance limit. The route repair stage, whose repair on the extraction buffered such nets, left the way to the final database (commit 2ffcc44) after its new global route of every signal net took this layout from -41.48 to -194.47 ps (`runs/routing.rst`, section "Branch level below the tree's second level"); `route_eco`'s slew step resizes drivers only and left 97 nets. A buffering repair on the extraction with only the changed nets routed again is the next step: in a scratch session on the final database's extraction, `repair_design` found the 97 slew and 1 capacitance violations and inserted 49 buffers in 97 nets (not routed, so not measured). `flow/route_repair.tcl` is kept and runs as `make route_repair`; it was last on the way to the final database at commit 8109e52.
 - The route repair stage's second round repaired on an estimate that read -1.98 ps where the extraction of the commit d230874 layout read -52.21 ps, and in a fresh session that estimate gives the clock nets no wire load (`runs/routing.rst`, section "Estimate of the route repair's second round"). The stage is off the way to the final database, so the question concerns it alone.
-- The revision's misses are the base's (setup on the same path, the data slew and the capacitance pin). Its port paths, which missed on the commit d230874 layout (`m_axi_awvalid` -3.0 ps), now meet their budgets: `eco/eco_hold.tcl` resizes cells on the worst port path on the ECO route's extraction, a base cell only within its own place (commit 8109e52), and `eco/eco_place.tcl` gives a resized base cell that legalization moved its own master and place back (commit e73ca91).
+- The revision on the new base layout: its sign-off is being rerun; on the layout before it, its misses were the base's (setup on the same path, the data slew and the capacitance pin). Its port paths, which missed on the commit d230874 layout (`m_axi_awvalid` -3.0 ps), now meet their budgets: `eco/eco_hold.tcl` resizes cells on the worst port path on the ECO route's extraction, a base cell only within its own place (commit 8109e52), and `eco/eco_place.tcl` gives a resized base cell that legalization moved its own master and place back (commit e73ca91).
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
-- `runs/signoff.csv` still holds the frozen RTL's figures; it is renewed by a `--record` run once the repaired design passes its timing and electrical checks.
+- `runs/signoff.csv` holds the base's figures from the layout with the slew stage and useful skew (`--record`), and still the frozen RTL's figures for the revision.
 - One `make signoff` from a clean checkout, and a release from it. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL.
 - The macros have typical-only views, so every slack, power and IR figure is an estimate.
 
@@ -79,7 +78,7 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `stitch`, `place` | synthesis to detailed placement, each stage saving `build/flow/STAGE.odb`; a stage reruns when the content of its inputs changes |
-| `make cts`, `cts_repair`, `global_route`, `detail_route`, `route_eco`, `route_registers`, `route_clock`, `route_hold`, `final`, `gds` | clock tree, its repair, routing, the repairs on the detailed route's extraction, the clock groups balanced on that extraction, the hold margin, the final database, DEF and netlist, and the GDS (the stages are described in `doc/plan.rst`, Implementation flow) |
+| `make cts`, `cts_repair`, `global_route`, `detail_route`, `route_slew`, `route_eco`, `route_registers`, `route_clock`, `route_hold`, `final`, `gds` | clock tree, its repair, routing, the slew and capacitance repair and the timing repairs on the detailed route's extraction, the clock groups balanced and skewed on that extraction, the hold margin, the final database, DEF and netlist, and the GDS (the stages are described in `doc/plan.rst`, Implementation flow) |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at the slow and fast corners (one session a corner), netlist and SDC by mode, in `build/flow/views` |
 | `make signoff` | everything above, then the sign-off command and the project's own checks, then the ECO's sign-off (`eco-signoff`) |
 | `make eco`, `eco-views`, `eco-signoff` | the revised pin plan as an ECO on the routed base database (`eco/`, into `build/eco`, with the hold stage `eco_hold` last), its views, and its sign-off run with the floorplan check of the revised pin sides |
