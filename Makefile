@@ -268,7 +268,7 @@ $(ECO)/eco_routed.odb: $(ECO)/eco_placed.odb eco/eco_route.tcl $(ECO_SETTINGS) f
 	@$(call run_stage,$(OPENROAD) eco/eco_route.tcl,eco_route)
 	@grep -E '^eco:|Number of violations' $(LOGS)/eco_route.log | tail -n 12
 
-$(ECO)/final.odb: $(ECO)/eco_routed.odb eco/eco_hold.tcl $(ECO_SETTINGS) flow/route_common.tcl
+$(ECO)/final.odb: $(ECO)/eco_routed.odb eco/eco_hold.tcl $(ECO_SETTINGS) flow/route_common.tcl flow/slew_repair.tcl
 	@$(call run_stage,$(OPENROAD) eco/eco_hold.tcl,eco_hold)
 	@grep -E '^eco_hold:|Number of violations' $(LOGS)/eco_hold.log | tail -n 12
 

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/route_common.tcl
+source flow/slew_repair.tcl
 source eco/settings.tcl
 source eco/ports.tcl
 set_thread_count $route_threads
@@ -68,12 +69,38 @@ proc repair_port_setup {block} {
     report_port_slack resized $eco_repair_ports
 }
 
+# SLEW
+# The ECO's route can take a base net over the slew limit: on the layout of commit aa1e11a it
+# left u_compare.merge_data_q[365]_reg/D at 253.5 ps. The driver of each net over the limit is
+# resized as in the base's route_hold stage, to 90% of the limit, and a cell of the base whose new
+# master does not fit in its place gets its own master back.
+set slew_limit 250
+set slew_target 0.9
+proc repair_slew_in_place {block} {
+    global slew_limit slew_target
+    set before [cell_state $block]
+    resize_slow_drivers eco_hold $slew_limit $slew_target
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        set master [lindex [dict get $before $name] 0]
+        set resized [[$inst getMaster] getName]
+        if {$resized ne $master && ![fits_in_place $inst $resized]} {
+            replace_cell [sta::find_instance $name] $master
+            puts "eco_hold: slew: $name keeps $master, since $resized does not fit in its place"
+        }
+    }
+}
+
 # HOLD
 # The ECO's route shortens some paths that the base had mended, so the revision gets the base's
 # hold target again, with the same setup room kept through each delay cell.
 set hold_target 8
 set base_state [cell_state $block]
-add_hold_margin $block $eco_build/eco_route.spef $hold_target eco_hold {repair_port_setup $block}
+add_hold_margin $block $eco_build/eco_route.spef $hold_target eco_hold {
+    repair_port_setup $block
+    repair_slew_in_place $block
+}
 
 # No cell of the base may have moved. Fill and decap are placed anew.
 set moved 0
