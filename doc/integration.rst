@@ -402,7 +402,7 @@ on closing, ASAP7). The base holds +7.16 ps at FF, +12.29 ps at TT and
 the slew stage and useful skew). The ``route_hold`` stage gives the margin after the clock
 balance, with a delay cell on each endpoint under 8 ps at FF, and the ECO's
 ``eco_hold`` stage gives the revision the same target after its route.
-The revision holds +7.85 ps at FF after it. The top should still time the block flat at FF, and the
+The revision holds +7.47 ps at FF after it (its sign-off on the same layout). The top should still time the block flat at FF, and the
 Liberty views carry the paths as they are.
 
 The revision's sign-off configuration is ``signoff/teasel_cwe_eco.toml``; its

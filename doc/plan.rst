@@ -816,7 +816,9 @@ be added, resized or moved, and the netlist stays equivalent to the frozen RTL.
   same way as ``route_hold``: a delay cell for each endpoint under 8 ps of hold,
   where the setup slack through it stays at 15 ps, with only the new cells'
   nets routed again. The ECO's new route shortens some paths that the base had
-  mended.
+  mended. Before the delay cells it resizes the driver of any net that the
+  ECO's route took over the slew limit, as ``route_hold`` does, and a cell of
+  the base keeps its own master where the new one would not fit in its place.
 * The write-channel port registers already sit at the east end of the notch's
   horizontal edge, within about 100 um of every new pin. At one repeater for
   each of the 670 nets, about 830 cells are left for resizing.

@@ -715,3 +715,60 @@ that figure was not traced.
   its capacitance pin ``_38388_/Y``; the capacitance row was added.
 * cells changed 283 (limit 1,500); routing, DRC and LVS pass; power 126.1 mW
   at SS, wire length 907,240 um (estimates).
+
+Revision on the layout with the slew stage and useful skew
+----------------------------------------------------------
+
+The ECO ran on the final database of the layout with the slew stage and useful
+skew (run record Sign-off runs, section of that name), from the same build
+folder and beside the base's sign-off (flow of commit aa1e11a):
+
+* ``eco_place`` (68 s): 670 pins moved, 250 repeaters, repair cones of 3,937
+  cells; one resize of the base (``place13089``) undone because legalization
+  moved it. Placement estimate of the ``m_axi_aw*`` outputs +27.7 ps.
+* ``eco_route`` (2,629 s): one DRT-1231 restart on a net that the ECO did not
+  touch; the route then stayed at 137 violations to its last iteration. Routed
+  ports on the extraction: ``m_axi_aw*`` outputs +30.3 ps, ``req_*`` inputs
+  +15.3 ps, every other group above that.
+* ``eco_hold`` (864 s): no port path under the 15 ps margin, so no resizing;
+  25 delay cells; 50 nets routed again, which cleared the 137 violations.
+  Extracted +3.48 ps setup, +8.00 ps hold.
+
+``signoff run signoff/teasel_cwe_eco.toml --record`` then ended::
+
+    SIGNOFF FAIL teasel_cwe_eco (not signed off): 26 passed; failed: slack, electrical, record; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Slack, record and the capacitance row failed only because nothing failed under
+their pending rows: setup +3.48 ps at SS in modes func and func_revised, hold
++8.01 ps at FF, every frozen item unchanged, the clock figures met. The
+electrical check failed on one pin over the slew limit at SS in every mode,
+``u_compare.merge_data_q[365]_reg/D`` at 253.5 ps, on a net of the base that
+the ECO's route had taken over the limit (the base reads no pin over).
+
+``eco/eco_hold.tcl`` therefore resizes, after its port repair, the driver of
+each net over the slew limit as the base's ``route_hold`` does
+(``flow/slew_repair.tcl``, to 90% of the limit), and gives a cell of the base
+whose new master would not fit in its place its own master back. On the same
+route it resized ``wire23507``, a BUFx2 of the base's slew stage, to BUFx3 in
+place; 25 delay cells; 52 nets routed again.
+The route went 63, 5, 5, 1, 1, 0 violations. Extracted +3.47 ps setup, +8.00 ps
+hold, TNS 0; ``m_axi_aw*`` outputs +30.4 ps (``eco_hold`` 839 s, views 56 + 51
+s). ``make check-floorplan-eco`` and the views' LEF check pass.
+
+``signoff run signoff/teasel_cwe_eco.toml --record`` on that database ended::
+
+    SIGNOFF FAIL teasel_cwe_eco (not signed off): 26 passed; failed: slack, electrical, record; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Slack, electrical and record failed only on their pending rows, which nothing
+failed under (the four rows were removed): no pin over a slew, capacitance or
+fanout limit; setup +3.47 ps at SS in modes func and func_revised, on the
+base's path from ``u_compare.merge_error_q_reg``; hold +7.47 ps at FF,
++12.06 ps at TT, +18.40 ps at SS; clock-pin slew 57.7 ps at TT, clk port
+registers within 28.2 ps of their mean at SS; every frozen item unchanged;
+cells changed 277 (limit 1,500); routing, DRC and LVS pass; power 126.0 mW at
+SS, wire length 893,881 um (estimates). The run wrote the revision's 38
+figures to ``runs/signoff.csv``.
+
+A second run without those rows (``--out build/eco/signoff_confirm``) ended::
+
+    SIGNOFF OPEN teasel_cwe_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults

@@ -36,30 +36,41 @@ teasel_cwe,setup_slack_ns,0.004114
 teasel_cwe,synth_cells,40507
 teasel_cwe,timed_endpoints,49412
 teasel_cwe,wire_length_um,825681
-teasel_cwe_eco,bench_cycles,6918
-teasel_cwe_eco,bench_cycles_per_op,4.01
-teasel_cwe_eco,bench_cycles_per_op_at_bound,4.114
+teasel_cwe_eco,bench_attribute_arrival_trials_held,90
+teasel_cwe_eco,bench_attribute_arrival_trials_taken,70
+teasel_cwe_eco,bench_bready_fall_handshakes_min,5
+teasel_cwe_eco,bench_bready_falls,28
+teasel_cwe_eco,bench_bready_low_after_b_max,4
+teasel_cwe_eco,bench_bready_low_cycles,75
+teasel_cwe_eco,bench_bready_low_max_cycles,4
+teasel_cwe_eco,bench_control_reload_header_gap_max,4
+teasel_cwe_eco,bench_cycles,6917
+teasel_cwe_eco,bench_cycles_per_op,4.009
+teasel_cwe_eco,bench_cycles_per_op_at_bound,4.123
 teasel_cwe_eco,bench_header_to_read_cycles,2
 teasel_cwe_eco,bench_operations,1600
-teasel_cwe_eco,bench_read_to_write_bunched_cycles,9
+teasel_cwe_eco,bench_read_to_write_bunched_cycles,8
 teasel_cwe_eco,bench_read_to_write_cycles,5
 teasel_cwe_eco,bench_read_to_write_idle_cycles,5
-teasel_cwe_eco,bench_round_trip_max_cycles,249
-teasel_cwe_eco,bench_round_trips_beyond_bound,3
+teasel_cwe_eco,bench_release_turnaround_cycles,8
+teasel_cwe_eco,bench_round_trip_max_cycles,248
+teasel_cwe_eco,bench_round_trips_beyond_bound,0
 teasel_cwe_eco,bench_same_line_interval,50
 teasel_cwe_eco,bench_same_line_round_trip_cycles,45
 teasel_cwe_eco,bench_same_line_turnaround_cycles,5
-teasel_cwe_eco,cell_area_um2,7822.65
-teasel_cwe_eco,cells_changed,250
+teasel_cwe_eco,bench_turnaround_over_backlog_max,6
+teasel_cwe_eco,bench_turnaround_samples,178
+teasel_cwe_eco,cell_area_um2,7584.4
+teasel_cwe_eco,cells_changed,277
 teasel_cwe_eco,core_area_um2,45163
 teasel_cwe_eco,die_area_um2,47057.2
-teasel_cwe_eco,excepted_endpoints,1588
+teasel_cwe_eco,excepted_endpoints,1594
 teasel_cwe_eco,exceptions,16
-teasel_cwe_eco,hold_slack_ns,0.005542
+teasel_cwe_eco,hold_slack_ns,0.007467
 teasel_cwe_eco,max_delays_ns,10.941
 teasel_cwe_eco,period_ns,0.941
-teasel_cwe_eco,power_mw,127.229
-teasel_cwe_eco,setup_slack_ns,0.005504
-teasel_cwe_eco,synth_cells,40516
-teasel_cwe_eco,timed_endpoints,74251
-teasel_cwe_eco,wire_length_um,914888
+teasel_cwe_eco,power_mw,125.974
+teasel_cwe_eco,setup_slack_ns,0.003473
+teasel_cwe_eco,synth_cells,40507
+teasel_cwe_eco,timed_endpoints,74122
+teasel_cwe_eco,wire_length_um,893881

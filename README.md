@@ -10,7 +10,7 @@ The picture (`make picture`, drawn from the final database of the repaired RTL's
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views with the flow of commit aa1e11a (a slew stage on the detailed route's extraction, useful skew in the clock stage, slow-driver resizing before the hold cells) and signed off as SIGNOFF OPEN: every check passes but the rate goal, with setup +4.11 ps at SS, no pin over an electrical limit and the clock figures met (`runs/signoff.rst`, section "Layout with the slew stage and useful skew"). Its revision for the new pin plan was last signed off on the layout before it (commit 4a21dcd flow), where it kept the base and met every port budget with the base's misses (`runs/eco.rst`). The layouts before it missed setup by 26.8 ps (commit 4a21dcd flow, with 156 data pins over the slew limit) and by 18.2 ps (commit d230874 flow, with slew and clock misses on its tree). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
+The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views with the flow of commit aa1e11a (a slew stage on the detailed route's extraction, useful skew in the clock stage, slow-driver resizing before the hold cells) and signed off as SIGNOFF OPEN: every check passes but the rate goal, with setup +4.11 ps at SS, no pin over an electrical limit and the clock figures met (`runs/signoff.rst`, section "Layout with the slew stage and useful skew"). Its revision for the new pin plan, an ECO on that base, signs off OPEN in the same way: the base kept, every port budget met, setup +3.47 ps and no electrical miss (`runs/eco.rst`, section "Revision on the layout with the slew stage and useful skew"). The layouts before it missed setup by 26.8 ps (commit 4a21dcd flow, with 156 data pins over the slew limit) and by 18.2 ps (commit d230874 flow, with slew and clock misses on its tree). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,13 +36,13 @@ Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), on the
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frozen base | ports, logic, clock tree, pins, outline and placement kept | pass (the ECO placement undid two resizes whose cells legalization moved) | `signoff run`, ECO on the branch-level layout (`runs/eco.rst`) |
-| cells changed | at most 1,500 | 283 by the sign-off command's count (the ECO's logs: 250 repeaters and 32 hold delay cells added, 1 cell resized at placement, 2 resized in place on the route's extraction) | as above |
-| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | every moved port meets its budget (`m_axi_aw*` outputs +23.5 ps on the ECO's last extraction) | as above |
-| core clock | 941 ps at SS, hold also at FF | setup -28.63 ps at SS (15 endpoints, misses, the base's path); hold +7.85 ps at FF (estimates) | as above |
-| hold margin for flat timing at the top | at least 6 ps (own goal) | +7.85 ps (pass) | as above |
-| clock, IR drop, power | clock-pin slew 60 ps; 2% per rail; reported | pass; IR pass; 126.1 mW (estimates) | as above |
-| slew, capacitance | 250 ps; the cells' limits | the base's misses: 159 data pins over 250 ps at SS, one output over its capacitance limit | as above |
+| frozen base | ports, logic, clock tree, pins, outline and placement kept | pass (the ECO placement undid one resize whose cell legalization moved) | `signoff run`, ECO on the layout with the slew stage and useful skew (`runs/eco.rst`) |
+| cells changed | at most 1,500 | 277 by the sign-off command's count (the ECO's logs: 250 repeaters and 25 hold delay cells added, 1 driver resized in place for slew on the route's extraction) | as above |
+| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | every moved port meets its budget (`m_axi_aw*` outputs +30.3 ps on the ECO route's extraction) | as above |
+| core clock | 941 ps at SS, hold also at FF | setup +3.47 ps at SS in modes func and func_revised (pass); hold +7.47 ps at FF (estimates) | as above |
+| hold margin for flat timing at the top | at least 6 ps (own goal) | +7.47 ps (pass) | as above |
+| clock, IR drop, power | clock-pin slew 60 ps; 2% per rail; reported | 57.7 ps (pass); IR pass; 126.0 mW (estimates) | as above |
+| slew, capacitance | 250 ps; the cells' limits | no pin over (pass) | as above |
 | routing, DRC, LVS | clean | pass | as above |
 | views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | as above |
 
@@ -56,15 +56,16 @@ Closed:
 - The repaired RTL laid out and signed off on both revisions, last with the branch-level tree (commit 4a21dcd flow), with every miss listed in `signoff/pending`.
 - The clock tree's slow second level: each second-level net of clk is cut into branches of at most 8 cluster buffers within 80 um, each under a BUFx12f (commit 0740757, `runs/clock_tree.rst`). On the branch-level layout no clock pin breaks the slew limit, the clock-pin slew passes, the clk registers lie within 56.2 ps and the latest macro clock is 14.6 ps ahead of their mean; the four earlier trials on the route of that level are in `runs/routing.rst`.
 - On the frozen RTL (release 1.1 and the commit 464dcf3 flow), every sign-off check except the goals passed on both revisions.
-- Setup, slew and capacitance on the repaired RTL's layout (commits f4899f3, 34886bf, aa1e11a; run record Routing, section "Slew stage and useful skew on the branch-level layout"). A `route_slew` stage mends the nets over the slew or capacitance limit on the detailed route's extraction (driver resizing, the resizer's buffering, repeaters on long nets that the buffering left), with only the changed nets routed again: 282 pins over the slew limit to 6 and the capacitance pin to none. `route_clock` gained useful skew: the worst setup endpoint's launching group takes an SLVT twin, its capturing group an RVT twin or a delay buffer after its driver, inside the 57 ps register window and with the macros ahead of the register mean; the die-crossing path from `u_compare.merge_error_q_reg` to `u_line_table.update_target` went from -24.13 to +4.29 ps on the stage's extraction, its launching group having been 56 ps later than its capturing group. `route_hold` resizes the drivers of the nets still over the slew limit (three BUFx2 that the buffering placed 90 to 120 um from their loads) and the worst setup paths' cells before its delay cells. The base signs off OPEN with setup +4.11 ps, hold +7.16 ps and no electrical miss.
+- Setup, slew and capacitance on the repaired RTL's layout (commits f4899f3, 34886bf, aa1e11a; run record Routing, section "Slew stage and useful skew on the branch-level layout"). A `route_slew` stage mends the nets over the slew or capacitance limit on the detailed route's extraction (driver resizing, the resizer's buffering, repeaters on long nets that the buffering left), with only the changed nets routed again: 282 pins over the slew limit to 6 and the capacitance pin to none. `route_clock` gained useful skew: the worst setup endpoint's launching group takes an SLVT twin, its capturing group an RVT twin or a delay buffer after its driver, inside the 57 ps register window and with the macros ahead of the register mean; the die-crossing path from `u_compare.merge_error_q_reg` to `u_line_table.update_target` went from -24.13 to +4.29 ps on the stage's extraction, its launching group having been 56 ps later than its capturing group. `route_hold` resizes the drivers of the nets still over the slew limit (three BUFx2 that the buffering placed 90 to 120 um from their loads) and the worst setup paths' cells before its delay cells. The base signs off OPEN with setup +4.11 ps, hold +7.16 ps and no electrical miss. The revision's ECO resizes, in place, the driver of a base net that its route takes over the slew limit (`eco/eco_hold.tcl`), and signs off OPEN with setup +3.47 ps and hold +7.47 ps.
 
 Open:
 
 - The route repair stage's second round repaired on an estimate that read -1.98 ps where the extraction of the commit d230874 layout read -52.21 ps, and in a fresh session that estimate gives the clock nets no wire load (`runs/routing.rst`, section "Estimate of the route repair's second round"). The stage is off the way to the final database, so the question concerns it alone.
-- The revision on the new base layout: its sign-off is being rerun; on the layout before it, its misses were the base's (setup on the same path, the data slew and the capacitance pin). Its port paths, which missed on the commit d230874 layout (`m_axi_awvalid` -3.0 ps), now meet their budgets: `eco/eco_hold.tcl` resizes cells on the worst port path on the ECO route's extraction, a base cell only within its own place (commit 8109e52), and `eco/eco_place.tcl` gives a resized base cell that legalization moved its own master and place back (commit e73ca91).
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
-- `runs/signoff.csv` holds the base's figures from the layout with the slew stage and useful skew (`--record`), and still the frozen RTL's figures for the revision.
-- One `make signoff` from a clean checkout, and a release from it. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL.
+- `flow/route_slew.tcl` still holds its own copy of the slew procedures that `flow/slew_repair.tcl` now holds for `route_hold` and `eco_hold`; it is to source that file the next time the stage reruns anyway, since any change to it reruns every route stage after it.
+- The resizer's buffering in `route_slew` places BUFx2 drivers on long wires that the extraction reads slow: one on the worst setup path (`route_eco`'s first setup step resized it, -39.22 to -26.40 ps in the session), three over the slew limit at the base's last stage and one at the revision's, all mended by resizing on a later extraction. Sizing the buffering's drivers for the routed wire is not done.
+- Detailed routes that stop with violations: `route_slew`'s route (171 after a DRT-1231 restart) and the ECO's `eco_route` (137) each ended with violations that the next stage's route of its changed nets cleared; nothing in the flow stops on violations left by its last route, which the sign-off routing and DRC checks judge.
+- `runs/signoff.csv` holds both revisions' figures from the layout with the slew stage and useful skew (`--record`). One `make signoff` from a clean checkout, and a release from it, are not done. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL.
 - The macros have typical-only views, so every slack, power and IR figure is an estimate.
 
 ## Running
