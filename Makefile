@@ -14,7 +14,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_slew route_eco route_registers route_clock route_hold final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: signoff picture all synth floorplan pdn scan global_place stitch place cts cts_repair global_route detail_route route_extract route_repair route_slew route_eco route_registers route_clock route_hold route_close final gds views flow-ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place
 
@@ -48,7 +48,8 @@ $(eval $(call inputs,route_eco,$(BUILD)/route_slew.odb $(BUILD)/route_slew.spef 
 $(eval $(call inputs,route_registers,$(BUILD)/route_eco.odb $(BUILD)/route_eco.spef flow/route_registers.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_clock,$(BUILD)/route_registers.odb $(BUILD)/route_eco.spef flow/route_clock.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
 $(eval $(call inputs,route_hold,$(BUILD)/route_clock.odb $(BUILD)/route_clock.spef flow/route_hold.tcl flow/route_common.tcl flow/slew_repair.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
-$(eval $(call inputs,final,$(BUILD)/route_hold.odb flow/final.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
+$(eval $(call inputs,route_close,$(BUILD)/route_hold.odb $(BUILD)/route_hold.spef $(BUILD)/route_hold_drc.rpt flow/route_close.tcl flow/route_common.tcl flow/slew_repair.tcl constraints/teasel_cwe_func.sdc,COMMON|PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTE))
+$(eval $(call inputs,final,$(BUILD)/route_close.odb flow/final.tcl flow/route_common.tcl constraints/teasel_cwe_func.sdc,COMMON|ROUTING))
 
 # STAGES
 run_stage = start=$$(date +%s); \
@@ -140,6 +141,28 @@ $(BUILD)/route_hold.odb: $(BUILD)/route_hold.md5
 	@$(call run_stage,$(OPENROAD) flow/route_hold.tcl,route_hold)
 	@grep -E '^route_hold:|^(worst slack|tns)|Number of violations' $(LOGS)/route_hold.log | tail -n 20
 
+# The hold stage writes its extraction and its router report beside its database.
+$(BUILD)/route_hold.spef $(BUILD)/route_hold_drc.rpt: $(BUILD)/route_hold.odb ;
+
+# The closing rounds: each session judges the last route's extraction and router report, and one
+# that mends writes route_close_N; the last round only reports. Arguments: the folder, the stage
+# that the first round reads and the environment of the sessions.
+CLOSE_ROUNDS := 3
+define close_rounds
+rm -f $(1)/route_close_*; from=$(2); \
+for round in $$(seq 1 $$(( $(CLOSE_ROUNDS) + 1 ))); do \
+	last=0; if [ $$round -gt $(CLOSE_ROUNDS) ]; then last=1; fi; \
+	$(call run_stage,$(3) CLOSE_LAST=$$last CLOSE_FROM=$$from CLOSE_ROUND=$$round $(OPENROAD) flow/route_close.tcl,route_close_$$round); \
+	grep -E '^route_close_[0-9]+: ([a-z_0-9]+: setup|closed|not closed|[0-9]+ cells)|Number of violations' $(LOGS)/route_close_$$round.log | tail -n 4; \
+	[ -f $(1)/route_close_$$round.odb ] || break; \
+	from=route_close_$$round; \
+done; \
+cp $(1)/$$from.odb $(1)/route_close.odb; cp $(1)/$$from.spef $(1)/route_close.spef
+endef
+
+$(BUILD)/route_close.odb: $(BUILD)/route_close.md5
+	@$(call close_rounds,$(BUILD),route_hold,)
+
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	@$(call run_stage,$(OPENROAD) flow/final.tcl,final)
 	@grep -E '^(Design area|worst slack|tns)' $(LOGS)/final.log
@@ -210,6 +233,7 @@ route_eco: $(BUILD)/route_eco.odb
 route_registers: $(BUILD)/route_registers.odb
 route_clock: $(BUILD)/route_clock.odb
 route_hold: $(BUILD)/route_hold.odb
+route_close: $(BUILD)/route_close.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -255,7 +279,7 @@ clean-flow:
 ECO_SETTINGS := eco/settings.tcl eco/ports.tcl constraints/teasel_cwe_func.sdc
 ECO_VIEWS := $(ECO)/views
 ECO_CHECK := CHECK_SETTINGS="$(SETTINGS) eco/settings.tcl"
-$(ECO)/eco_placed.odb $(ECO)/eco_routed.odb $(ECO)/final.odb $(ECO)/final.gds $(ECO_VIEWS)/teasel_cwe_slow.lib $(ECO_VIEWS)/teasel_cwe_fast.lib eco-views check-floorplan-eco check-floorplan-eco-bad eco-signoff: private LOGS := $(ECO)/logs
+$(ECO)/eco_placed.odb $(ECO)/eco_routed.odb $(ECO)/eco_hold.odb $(ECO)/route_close.odb $(ECO)/final.odb $(ECO)/final.gds $(ECO_VIEWS)/teasel_cwe_slow.lib $(ECO_VIEWS)/teasel_cwe_fast.lib eco-views check-floorplan-eco check-floorplan-eco-bad eco-signoff: private LOGS := $(ECO)/logs
 
 .PHONY: eco eco-views eco-signoff check-floorplan-eco check-floorplan-eco-bad
 
@@ -268,9 +292,16 @@ $(ECO)/eco_routed.odb: $(ECO)/eco_placed.odb eco/eco_route.tcl $(ECO_SETTINGS) f
 	@$(call run_stage,$(OPENROAD) eco/eco_route.tcl,eco_route)
 	@grep -E '^eco:|Number of violations' $(LOGS)/eco_route.log | tail -n 12
 
-$(ECO)/final.odb: $(ECO)/eco_routed.odb eco/eco_hold.tcl $(ECO_SETTINGS) flow/route_common.tcl flow/slew_repair.tcl
+$(ECO)/eco_hold.odb: $(ECO)/eco_routed.odb eco/eco_hold.tcl eco/in_place.tcl $(ECO_SETTINGS) flow/route_common.tcl flow/slew_repair.tcl
 	@$(call run_stage,$(OPENROAD) eco/eco_hold.tcl,eco_hold)
 	@grep -E '^eco_hold:|Number of violations' $(LOGS)/eco_hold.log | tail -n 12
+
+# The ECO's closing rounds keep the base's placement.
+$(ECO)/route_close.odb: $(ECO)/eco_hold.odb flow/route_close.tcl eco/in_place.tcl $(ECO_SETTINGS) flow/route_common.tcl flow/slew_repair.tcl
+	@$(call close_rounds,$(ECO),eco_hold,CLOSE_ECO=1)
+
+$(ECO)/final.odb: $(ECO)/route_close.odb flow/final.tcl
+	@$(call run_stage,FINAL_BUILD=$(ECO) $(OPENROAD) flow/final.tcl,final)
 
 eco: $(ECO)/final.gds
 

@@ -1,7 +1,11 @@
 source flow/settings.tcl
 source flow/route_common.tcl
 set_thread_count $threads
-read_db $build/route_hold.odb
+# The ECO's final database comes from its own folder.
+if {[info exists ::env(FINAL_BUILD)]} {
+    set build $::env(FINAL_BUILD)
+}
+read_db $build/route_close.odb
 read_libraries
 
 global_connect

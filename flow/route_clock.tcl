@@ -2,7 +2,22 @@ source flow/settings.tcl
 source flow/route_common.tcl
 set_thread_count $route_threads
 read_db $build/route_registers.odb
-read_libraries
+# The clock-pin slew limit holds at TT, so this stage times a typical corner beside the slow and
+# fast ones of the other stages.
+source $platform/liberty_suppressions.tcl
+define_corners slow fast typical
+foreach flavour $vt_flavours {
+    foreach {corner tag} {slow SS fast FF typical TT} {
+        foreach file [liberty_files $tag $flavour] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+foreach master $macro_masters {
+    foreach corner {slow fast typical} {
+        read_liberty -corner $corner $lib_dir/$master.lib
+    }
+}
 set block [ord::get_db_block]
 
 # SETTINGS OF THIS STAGE
@@ -29,9 +44,12 @@ set macro_guard 4.0
 # is left to step 2.
 set twin_reach 15.0
 # Worst setup and hold slack (ps) that a step may leave, or the starting figure if that is lower.
-# Hold is mended after this stage, so its floor only keeps the step from a miss.
+# Hold is mended after this stage by route_hold's delay cells, whose HB2 and HB3 cover the 16 ps
+# from this floor to that stage's target at FF. A floor of 1 ps refused the delay buffer after the
+# capturing group of the die-crossing path into u_line_table.update_target (hold -1.6 ps in its
+# trial), which left that path at -12.86 ps in the session.
 set setup_floor 0.5
-set hold_floor 1.0
+set hold_floor -8.0
 # A removed delay buffer moves its group's registers earlier by its measured delay. Each path from
 # or to those registers must keep this much slack (ps) with the other groups' moves counted.
 set removal_margin 5.0
@@ -41,8 +59,17 @@ set removal_margin 5.0
 set skew_target 5.0
 set skew_rounds 30
 set skew_gain 0.5
+# Clock-pin slew at TT (ps), under the limit of 60 ps by a margin for the new route of the nets
+# that this stage changes. A group's driver over it takes its SLVT twin or a larger master from
+# clock_driver_sizes (first), and an RVT twin or a delay buffer is kept only where its group stays
+# under it.
+set clock_slew_limit 57.0
+set clock_driver_sizes {
+    ICGx4 {ICGx5 ICGx6p67DC ICGx8DC}
+    BUFx8 {BUFx12f BUFx16f}
+}
 
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
     read_spef -corner $corner $build/route_eco.spef
 }
 set ::clock_tree_built 1
@@ -179,11 +206,71 @@ proc span {} {
     }
     return [list [lindex $times 0] [lindex $times end] [expr {$sum / [llength $times]}]]
 }
+# The worst clock-pin slew (ps, typical corner) of a group.
+set typical [sta::find_scene typical]
+proc group_slew {driver sinks_of} {
+    global typical
+    upvar #0 $sinks_of found
+    set worst 0.0
+    foreach sink [dict get $found $driver] {
+        set vertex [lindex [[sta::find_pin [lindex $sink 1]] vertices] 0]
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge $typical max 0 4])}]
+        }
+    }
+    return $worst
+}
 proc latest {sinks} {
     return [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 0}]]
 }
 proc earliest {sinks} {
     return [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]]
+}
+
+measure
+
+# 0. CLOCK-PIN SLEW
+# A group's driver over the slew limit takes the first of its SLVT twin, the larger masters and
+# their twins that brings its group under the limit, or else the one with the lowest slew. A larger
+# master is legalized and its nets routed again with the delay buffers of step 3.
+proc swap {inst master} {
+    replace_cell [sta::find_instance [$inst getName]] $master
+    if {[[$inst getMaster] getName] ne $master} {
+        error "route_clock: [$inst getName] did not take $master"
+    }
+}
+set resized_drivers {}
+foreach sinks_of {groups macro_pins} {
+    dict for {driver sinks} [set $sinks_of] {
+        set before [group_slew $driver $sinks_of]
+        if {$before <= $clock_slew_limit} continue
+        set inst [$block findInst $driver]
+        set original [[$inst getMaster] getName]
+        set candidates [list [flavour_twin [$inst getMaster] SL]]
+        regexp {^(.*)_ASAP7_75t_[A-Z]+$} $original match base
+        foreach size [expr {[dict exists $clock_driver_sizes $base] ? [dict get $clock_driver_sizes $base] : {}}] {
+            lappend candidates ${size}_ASAP7_75t_L ${size}_ASAP7_75t_SL
+        }
+        set best $original
+        set best_slew $before
+        foreach candidate $candidates {
+            if {$candidate eq "" || [[ord::get_db] findMaster $candidate] eq "NULL"} continue
+            swap $inst $candidate
+            set slew [group_slew $driver $sinks_of]
+            if {$slew < $best_slew} {
+                set best $candidate
+                set best_slew $slew
+            }
+            if {$slew <= $clock_slew_limit} break
+        }
+        swap $inst $best
+        measure_group $driver $sinks_of
+        if {[routed_shapes [[ord::get_db] findMaster $original]] ne [routed_shapes [$inst getMaster]]} {
+            lappend resized_drivers $driver
+        }
+        puts [format "route_clock: slew: %s %s -> %s, clock-pin slew %.1f -> %.1f ps at TT%s" $driver $original $best \
+            $before $best_slew [expr {$best_slew > $clock_slew_limit ? ", over the limit" : ""}]]
+    }
 }
 
 measure
@@ -197,34 +284,36 @@ puts [format "route_clock: clk registers from %.1f to %.1f ps, mean %.1f ps; win
     $first $last $mean $window_end $start_setup $start_hold]
 
 # 1. SLVT TWINS
-proc swap {inst master} {
-    replace_cell [sta::find_instance [$inst getName]] $master
-    if {[[$inst getMaster] getName] ne $master} {
-        error "route_clock: [$inst getName] did not take $master"
-    }
-}
 # Steps a group's chain to the given flavour, driver first, until the group's latest sink is at or
 # before the target (late groups, SL) or its earliest at or after it (early groups, R). Steps that
 # leave setup or hold under their floors are given back, last first. Returns the steps kept.
 proc step_group {driver sinks_of flavour target} {
-    global block setup_limit hold_limit
+    global block setup_limit hold_limit clock_slew_limit
     upvar #0 $sinks_of found
     set done {}
     foreach inst [chain [$block findInst $driver]] {
         set twin [flavour_twin [$inst getMaster] $flavour]
         if {$twin eq ""} continue
-        lappend done [list $inst [[$inst getMaster] getName]]
+        set master [[$inst getMaster] getName]
         swap $inst $twin
         measure_group $driver $sinks_of
+        # A slower edge over the slew limit: this cell keeps its master, and the next one is tried.
+        if {$flavour eq "R" && [group_slew $driver $sinks_of] > $clock_slew_limit} {
+            swap $inst $master
+            measure_group $driver $sinks_of
+            continue
+        }
+        lappend done [list $inst $master]
         set sinks [dict get $found $driver]
         if {$flavour eq "SL" ? [latest $sinks] <= $target : [earliest $sinks] >= $target} break
     }
     while {[llength $done]} {
         set setup [worst max]
         set hold [worst min]
-        if {$setup >= $setup_limit && $hold >= $hold_limit} break
-        puts [format "route_clock: %s: %s given back, setup %.2f ps, hold %.2f ps with it" $driver \
-            [[lindex $done end 0] getName] $setup $hold]
+        set slew [group_slew $driver $sinks_of]
+        if {$setup >= $setup_limit && $hold >= $hold_limit && ($flavour eq "SL" || $slew <= $clock_slew_limit)} break
+        puts [format "route_clock: %s: %s given back, setup %.2f ps, hold %.2f ps, clock-pin slew %.1f ps with it" $driver \
+            [[lindex $done end 0] getName] $setup $hold $slew]
         swap {*}[lindex $done end]
         set done [lrange $done 0 end-1]
         measure_group $driver $sinks_of
@@ -559,11 +648,14 @@ proc skew_moves {driver flavour} {
     }
     return $moves
 }
-# The endpoint's slack, the design's worst setup and hold slack, and whether the clocks stay legal,
-# with the move in.
-proc skew_trial {endpoint driver sinks_of} {
+# The endpoint's slack, the design's worst setup and hold slack, whether the clocks stay legal and
+# the group's clock-pin slew, with the move in. A delay buffer's output net has no extracted wire
+# in the trial, and the buffer drives the group's loads with its driver's master from its driver's
+# place, so its group is judged at its slew before the move.
+proc skew_trial {endpoint driver sinks_of slew_before} {
     measure_group $driver $sinks_of
-    return [list [get_property $endpoint slack_max] [worst max] [worst min] [skew_legal]]
+    set slew [expr {max($slew_before, [group_slew $driver $sinks_of])}]
+    return [list [get_property $endpoint slack_max] [worst max] [worst min] [skew_legal] $slew]
 }
 
 measure
@@ -581,20 +673,22 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
         if {$driver eq "" || ([dict exists $macro_pins $driver] && [dict exists $groups $driver])} continue
         set sinks_of [expr {[dict exists $groups $driver] ? "groups" : "macro_pins"}]
         foreach move [skew_moves $driver $flavour] {
-            lappend candidates [list $driver $sinks_of {*}$move]
+            lappend candidates [list $driver $sinks_of {*}$move $flavour]
         }
     }
     set best ""
     set best_slack [expr {$slack + $skew_gain}]
     foreach candidate $candidates {
-        lassign $candidate driver sinks_of do undo text
+        lassign $candidate driver sinks_of do undo text flavour
+        set slew_before [expr {[string match "a delay buffer*" $text] ? [group_slew $driver $sinks_of] : 0.0}]
         {*}$do
-        lassign [skew_trial $endpoint $driver $sinks_of] trial setup hold legal
+        lassign [skew_trial $endpoint $driver $sinks_of $slew_before] trial setup hold legal slew
         {*}$undo
         measure_group $driver $sinks_of
-        puts [format "route_clock: skew trial: %s: endpoint %.2f ps, setup %.2f ps, hold %.2f ps%s" $text $trial $setup $hold \
-            [expr {$legal ? "" : ", clocks out of their window"}]]
-        if {$trial >= $best_slack && $setup >= $design_setup - 0.01 && $hold >= $hold_limit && $legal} {
+        set slew_met [expr {$flavour eq "SL" || $slew <= $clock_slew_limit}]
+        puts [format "route_clock: skew trial: %s: endpoint %.2f ps, setup %.2f ps, hold %.2f ps, clock-pin slew %.1f ps%s%s" $text \
+            $trial $setup $hold $slew [expr {$legal ? "" : ", clocks out of their window"}] [expr {$slew_met ? "" : ", over the slew bound"}]]
+        if {$trial >= $best_slack && $setup >= $design_setup - 0.01 && $hold >= $hold_limit && $legal && $slew_met} {
             set best_slack $trial
             set best $candidate
         }
@@ -603,19 +697,20 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
         puts [format "route_clock: skew: no move raises %s (%.2f ps)" [get_full_name $endpoint] $slack]
         break
     }
-    lassign $best driver sinks_of do undo text
+    lassign $best driver sinks_of do undo text flavour
     {*}$do
     measure_group $driver $sinks_of
     incr skew_steps
     puts [format "route_clock: skew: %s %.2f -> %.2f ps with %s" [get_full_name $endpoint] $slack $best_slack $text]
 }
 set pads [dict size $skew_pads]
-if {$pads} {
-    # The delay buffers take a legal place among locked neighbours, next to their driver.
+if {$pads || [llength $resized_drivers]} {
+    # The delay buffers and the resized drivers take a legal place among locked neighbours.
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
-        if {![string match clkskew_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![string match clkskew_* [$inst getName]] && [$inst getName] ni $resized_drivers
+            && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -628,27 +723,31 @@ if {$pads} {
         set pad [$block findInst $name]
         lappend dirty [[$pad findITerm A] getNet] [[$pad findITerm Y] getNet]
     }
+    lappend dirty {*}[dirty_nets [lmap driver $resized_drivers {$block findInst $driver}]]
 }
 lassign [span] first last mean
 puts [format "route_clock: skew: %d moves, %d delay buffers; clk registers from %.1f to %.1f ps, mean %.1f ps; setup %.2f ps, hold %.2f ps" \
     $skew_steps $pads $first $last $mean [worst max] [worst min]]
 
-if {$removed || $pads} {
-    puts "route_clock: $removed delay buffers removed, $pads added"
-    route_again $block $dirty route_clock
+if {$removed || $pads || [llength $resized_drivers]} {
+    puts "route_clock: $removed delay buffers removed, $pads added, [llength $resized_drivers] drivers resized"
+    route_again $block [lsort -unique $dirty] route_clock
 }
 check_placement -verbose
 write_db $build/route_clock.odb
 
 # REPORTS
 extract_route $build/route_clock.spef
+read_spef -corner typical $build/route_clock.spef
 read_sdc constraints/teasel_cwe_func.sdc
 unset_case_analysis [get_ports $scan_enable_port]
 measure
 lassign [span] first last mean
 set macro_latest [tcl::mathfunc::max {*}[lmap {driver pins} $macro_pins {latest $pins}]]
-puts [format "route_clock: extraction of the changed route: clk registers from %.1f to %.1f ps (%.1f ps), mean %.1f ps, latest macro %.1f ps; setup %.2f ps, hold %.2f ps" \
-    $first $last [expr {$last - $first}] $mean $macro_latest [worst max] [worst min]]
+set worst_clock_slew [tcl::mathfunc::max {*}[lmap driver [dict keys $groups] {group_slew $driver groups}] \
+    {*}[lmap driver [dict keys $macro_pins] {group_slew $driver macro_pins}]]
+puts [format "route_clock: extraction of the changed route: clk registers from %.1f to %.1f ps (%.1f ps), mean %.1f ps, latest macro %.1f ps; setup %.2f ps, hold %.2f ps; clock-pin slew %.1f ps at TT" \
+    $first $last [expr {$last - $first}] $mean $macro_latest [worst max] [worst min] $worst_clock_slew]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
