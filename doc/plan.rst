@@ -538,6 +538,15 @@ The tree is built from the sinks up (``flow/cts.tcl``):
   then gets a BUFx4 on its input for each whole 20 ps of the difference, and
   each macro buffer likewise up to 40 ps ahead of that target, measured again in
   three rounds.
+* Clock-pin slew on the route's extraction. A group bounded by span can still
+  reach over the 60 ps limit at TT where its wire bends round the notch: on the
+  clean build of the repaired RTL one gate clone of the old-image registers,
+  with registers on both sides of the notch corner, read 67.7 ps. The clock
+  stage times a typical corner beside the slow and fast ones, and a driver
+  whose group reads over 57 ps at TT takes the first of its SLVT twin, a larger
+  master (ICGx5, ICGx6p67DC or ICGx8DC for a gate clone, BUFx12f or BUFx16f for
+  a buffer) and their twins that brings the group under it. A larger master is
+  legalized among locked neighbours and its nets are routed again.
 * Balance on the route's extraction. The balance above measures on placement
   estimates, and the routed wires move some groups by tens of picoseconds.
   After the last timing repair, ``flow/route_clock.tcl`` measures every group
@@ -556,7 +565,9 @@ The tree is built from the sinks up (``flow/cts.tcl``):
   A macro's clock buffer moves like a group's driver. The step kept is the one
   that raises the endpoint most, by 0.5 ps at least, with the design's worst
   setup slack not lower, hold at its floor, every register inside the window
-  above and every macro clock ahead of the registers' mean. The balance alone
+  above, every macro clock ahead of the registers' mean and the group's clock
+  pins under 57 ps at TT. An RVT twin in the balance step is kept under the same
+  slew bound. The balance alone
   leaves a path free to launch from one of the latest groups and end at one of
   the earliest: on the branch-level layout the worst path launched 56 ps after
   its capture and crossed the die.
@@ -760,10 +771,12 @@ content of its inputs changes.
        their SLVT twin, where their pins hold by at least 10 ps. The twin has
        the same footprint, so no wire changes
    * - ``route_clock``
-     - each clock group balanced on the extraction, then useful skew on the
-       worst setup paths (see Clocking). A step is kept only where setup keeps
-       0.5 ps and hold 1 ps, and the paths of a group that loses delay buffers
-       must keep 5 ps with every planned move counted
+     - each group's driver held under the clock-pin slew limit at TT, each
+       clock group balanced on the extraction, then useful skew on the worst
+       setup paths (see Clocking). A step is kept only where setup keeps
+       0.5 ps and hold -8 ps, which the hold stage's delay cells then mend, and
+       the paths of a group that loses delay buffers must keep 5 ps with every
+       planned move counted
    * - ``route_hold``
      - on the extraction of the balanced clock, the driver of each net still
        over the slew limit resized (``flow/slew_repair.tcl``) and the cells of
@@ -772,6 +785,14 @@ content of its inputs changes.
        for each endpoint under 8 ps of hold at FF, where the setup slack through
        it stays at 15 ps. Only the changed cells move, and only their nets are
        routed again
+   * - ``route_close``
+     - up to three rounds, each in a session of its own, on the last route's
+       extraction and router report, until setup keeps 2 ps at SS, hold 7 ps at
+       both corners, no pin is over a slew or capacitance limit and the router
+       left no marker: slow drivers resized, the worst setup paths resized up to
+       6 ps, a delay cell for each endpoint under 8 ps of hold, and the nets of
+       the changed cells and of every marker routed again. A round that finds
+       nothing to mend writes nothing, and a fourth session only reports
    * - ``final``, ``gds``, ``views``
      - the final database, DEF, netlist and SPEF, the GDS, and the hand-off
        views, one session a corner
@@ -783,9 +804,16 @@ given last, in ``route_hold``, because the clock stage before it moves groups by
 up to 12 ps with its twins and by about 45 ps where it removes delay buffers.
 Each delay cell goes on the pin of the endpoint's hold path with the most setup
 slack, so that it delays the short path where it runs apart from the critical
-ones. Nothing repairs setup after ``route_hold``, which is why its cells must
-leave 15 ps. A stage writes its database before it extracts, because
-``extract_parasitics`` drops the router's patches from the wires in memory.
+ones. Its cells leave 15 ps of setup, since only the closing rounds repair
+setup after it, and those only by resizing. A stage writes its database before
+it extracts, because ``extract_parasitics`` drops the router's patches from the
+wires in memory, and the closing rounds therefore run one session each.
+
+The route of a stage can end with markers that its own iterations do not clear,
+and every later route reports them again. On the clean build of the repaired
+RTL the detailed route left one M2 spacing marker between ``net18125`` and the
+notch's obstruction, where the net's via sits on the last M3 track beside the
+notch edge. The closing rounds route such a net again.
 
 Detailed routing runs up to the router's stock 64 iterations at 12 threads.
 The repairs after it change cells in place or add single cells, and route only
@@ -812,13 +840,17 @@ be added, resized or moved, and the netlist stays equivalent to the frozen RTL.
   resizes the transport port paths, and runs incremental detailed placement and
   routing. A resized cell of the base that legalization would move gets its own
   master back, since the base's placement is frozen.
-* A last stage, ``eco_hold``, gives the revision the base's hold margin in the
+* A stage ``eco_hold`` gives the revision the base's hold margin in the
   same way as ``route_hold``: a delay cell for each endpoint under 8 ps of hold,
   where the setup slack through it stays at 15 ps, with only the new cells'
   nets routed again. The ECO's new route shortens some paths that the base had
   mended. Before the delay cells it resizes the driver of any net that the
   ECO's route took over the slew limit, as ``route_hold`` does, and a cell of
   the base keeps its own master where the new one would not fit in its place.
+* The base's closing rounds (``route_close``) then judge the ECO's last route in
+  the same way, with every resized cell of the base held to a master that fits
+  in its place, and the ECO's final database, DEF and netlist come from the last
+  round.
 * The write-channel port registers already sit at the east end of the notch's
   horizontal edge, within about 100 um of every new pin. At one repeater for
   each of the 670 nets, about 830 cells are left for resizing.

@@ -79,10 +79,10 @@ It runs `signoff run signoff/teasel_cwe.toml --only lock,design,bench,coverage,m
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `stitch`, `place` | synthesis to detailed placement, each stage saving `build/flow/STAGE.odb`; a stage reruns when the content of its inputs changes |
-| `make cts`, `cts_repair`, `global_route`, `detail_route`, `route_slew`, `route_eco`, `route_registers`, `route_clock`, `route_hold`, `final`, `gds` | clock tree, its repair, routing, the slew and capacitance repair and the timing repairs on the detailed route's extraction, the clock groups balanced and skewed on that extraction, the hold margin, the final database, DEF and netlist, and the GDS (the stages are described in `doc/plan.rst`, Implementation flow) |
+| `make cts`, `cts_repair`, `global_route`, `detail_route`, `route_slew`, `route_eco`, `route_registers`, `route_clock`, `route_hold`, `route_close`, `final`, `gds` | clock tree, its repair, routing, the slew and capacitance repair and the timing repairs on the detailed route's extraction, the clock groups held under the clock-pin slew limit, balanced and skewed on that extraction, the hold margin, the closing rounds on the last route, the final database, DEF and netlist, and the GDS (the stages are described in `doc/plan.rst`, Implementation flow) |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at the slow and fast corners (one session a corner), netlist and SDC by mode, in `build/flow/views` |
 | `make signoff` | everything above, then the sign-off command and the project's own checks, then the ECO's sign-off (`eco-signoff`) |
-| `make eco`, `eco-views`, `eco-signoff` | the revised pin plan as an ECO on the routed base database (`eco/`, into `build/eco`, with the hold stage `eco_hold` last), its views, and its sign-off run with the floorplan check of the revised pin sides |
+| `make eco`, `eco-views`, `eco-signoff` | the revised pin plan as an ECO on the routed base database (`eco/`, into `build/eco`, with the hold stage `eco_hold` and the closing rounds last), its views, and its sign-off run with the floorplan check of the revised pin sides |
 | `make flow-ci` | the flow through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan`, `check-floorplan-bad` | the floorplan and scan check, and its refusal of the wrong pin plan and the wrong scan plan in `tests/cases/` |
 | `make reset-sim`, `scan-flush`, `figures DB=...` | the four-state reset simulation, the scan shift through every chain of `build/flow/final.v`, and the SLVT share, utilization, cell count and clock figures of a database; each has a `-bad` target that must fail |
