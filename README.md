@@ -60,6 +60,7 @@ Closed:
 
 Open:
 
+- The flow of commit e439054 (the clock stage's slew step at TT, a hold floor of -8 ps for useful skew, the closing rounds) has been run from the clean build's `route_registers` database to `final` and the base views: `route_clock` setup +3.53 ps and clock-pin slew 53.1 ps at TT on its extraction, `route_hold` +4.67 ps and hold +6.27 ps, and `route_close` closed in its second round with setup +4.35 ps, hold +7.74 ps, no pin over a slew or capacitance limit and no router marker (the M2 marker of `net18125` at the notch cleared by its new route). Neither sign-off run has been made on it, and the ECO has not been rebuilt on it (a second make started beside the first stopped on the stage checksum files, so two makes must not share a build folder). Until both sign-off runs are made, the figures below are those of the earlier layout and the failures of a clean `make signoff` on commit 6e863f4 (setup -5.11 ps, clock-pin slew 63.2 ps at TT, one M2 spacing marker; on the revision also one slew pin and the recorded cell count) stand.
 - The route repair stage's second round repaired on an estimate that read -1.98 ps where the extraction of the commit d230874 layout read -52.21 ps, and in a fresh session that estimate gives the clock nets no wire load (`runs/routing.rst`, section "Estimate of the route repair's second round"). The stage is off the way to the final database, so the question concerns it alone.
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
 - `flow/route_slew.tcl` still holds its own copy of the slew procedures that `flow/slew_repair.tcl` now holds for `route_hold` and `eco_hold`; it is to source that file the next time the stage reruns anyway, since any change to it reruns every route stage after it.
