@@ -23,19 +23,19 @@ teasel_cwe,bench_same_line_round_trip_cycles,45
 teasel_cwe,bench_same_line_turnaround_cycles,5
 teasel_cwe,bench_turnaround_over_backlog_max,6
 teasel_cwe,bench_turnaround_samples,178
-teasel_cwe,cell_area_um2,7553.75
+teasel_cwe,cell_area_um2,7536.21
 teasel_cwe,core_area_um2,45163
 teasel_cwe,die_area_um2,47057.2
 teasel_cwe,excepted_endpoints,1060
 teasel_cwe,exceptions,16
-teasel_cwe,hold_slack_ns,0.007156
+teasel_cwe,hold_slack_ns,0.007976
 teasel_cwe,max_delays_ns,10.941
 teasel_cwe,period_ns,0.941
-teasel_cwe,power_mw,125.728
-teasel_cwe,setup_slack_ns,0.004114
+teasel_cwe,power_mw,125.65
+teasel_cwe,setup_slack_ns,0.00435
 teasel_cwe,synth_cells,40507
 teasel_cwe,timed_endpoints,49412
-teasel_cwe,wire_length_um,825681
+teasel_cwe,wire_length_um,820050
 teasel_cwe_eco,bench_attribute_arrival_trials_held,90
 teasel_cwe_eco,bench_attribute_arrival_trials_taken,70
 teasel_cwe_eco,bench_bready_fall_handshakes_min,5
