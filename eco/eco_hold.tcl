@@ -30,9 +30,8 @@ proc repair_port_setup {block} {
 }
 
 # SLEW
-# The ECO's route can take a base net over the slew limit: on the layout of commit aa1e11a it
-# left u_compare.merge_data_q[365]_reg/D at 253.5 ps. Its driver is resized in place, to 90% of
-# the limit.
+# The ECO's route can take a base net over the slew limit. The driver of such a net is resized in
+# place, to 90% of the limit.
 set slew_limit 250
 set slew_target 0.9
 

@@ -45,9 +45,8 @@ set macro_guard 4.0
 set twin_reach 15.0
 # Worst setup and hold slack (ps) that a step may leave, or the starting figure if that is lower.
 # Hold is mended after this stage by route_hold's delay cells, whose HB2 and HB3 cover the 16 ps
-# from this floor to that stage's target at FF. A floor of 1 ps refused the delay buffer after the
-# capturing group of the die-crossing path into u_line_table.update_target (hold -1.6 ps in its
-# trial), which left that path at -12.86 ps in the session.
+# from this floor to that stage's target at FF, so a later capture may take a path's hold down to
+# the floor.
 set setup_floor 0.5
 set hold_floor -8.0
 # A removed delay buffer moves its group's registers earlier by its measured delay. Each path from
