@@ -184,21 +184,21 @@ Later runs will replace them.
      - insertion delay at SS
      - run
    * - ``clk`` registers (10,003 pins)
-     - 335.3 to 392.4 ps, mean 363.7 ps, spread 57.1 ps
+     - 337.6 to 395.0 ps, mean 364.3 ps, spread 57.4 ps
      - ``make figures DB=build/flow/final.odb`` on the repaired RTL's layout
-       with the slew stage and useful skew, extracted (run record Sign-off
-       runs, section Layout with the slew stage and useful skew)
+       of the closing flow, extracted (run record Sign-off runs, section
+       Layout of the closing flow (clean rebuild))
    * - ``clk`` macros (15 pins)
-     - 300.3 to 354.5 ps, mean 326.3 ps (37.4 ps ahead of the registers'
-       mean; the latest pin, ``u_compare.g_array[0].u_low`` ``clk``, behind
-       the useful-skew step's delay buffer, 9.3 ps ahead of it)
+     - 298.4 to 353.2 ps, mean 325.7 ps (38.6 ps ahead of the registers'
+       mean; the latest pin, ``u_compare.g_array[0].u_high`` ``clk``, 11.1 ps
+       ahead of it)
      - as above
    * - ``clk`` port registers
-     - within 26.9 ps of their mean at SS (mean 339.3 ps by the sign-off
-       command's own measure), 19.5 ps at TT, 14.5 ps at FF
+     - within 27.7 ps of their mean at SS (mean 339.8 ps by the sign-off
+       command's own measure), 18.8 ps at TT, 14.2 ps at FF
      - ``signoff run signoff/teasel_cwe.toml`` on the same database
    * - ``hclk`` registers (335 pins)
-     - 127.4 to 155.9 ps, mean 145.6 ps
+     - 127.0 to 155.1 ps, mean 145.8 ps
      - ``make figures DB=build/flow/final.odb``, as for ``clk``
 
 Insertion at the fast corner is not recorded apart from the port registers'
@@ -215,8 +215,8 @@ The top's tree must allow for these points.
 * The Liberty views are written with the tree propagated, so their arcs from
   the clock pins already contain the insertion delay.
 * The specification allows the block's port registers 47 ps (5% of the period)
-  around their mean. On the run above they stay within 26.9 ps at every
-  corner, and all ``clk`` registers within 57.1 ps at SS, inside the
+  around their mean. On the run above they stay within 27.7 ps at every
+  corner, and all ``clk`` registers within 57.4 ps at SS, inside the
   project's own 60 ps figure.
 
 Resets
@@ -378,31 +378,29 @@ These are not measured yet:
   window
 * a capture mode: no capture SDC and no test patterns exist
 
-The layout figures in these notes are those of the repaired RTL's layout with
-the branch-level tree (run record Sign-off runs, section Layout with the
-branch-level tree), and the base's views are the ones to integrate. These
-misses stand on the base, each listed in ``signoff/pending`` with its figure:
-
-* setup -26.8 ps at SS in mode func, on 18 endpoints, the worst into the line
-  table's update registers from the compare array (an estimate on the macros'
-  typical-only views); every other mode and corner meets setup
-* slew over the 250 ps limit on 156 data pins at SS, and one output over its
-  capacitance limit; no clock pin is over, and the clock-pin slew passes
-* the rate at the round-trip bound, 4.009 cycles per operation against 4.0
+The layout figures in these notes are those of the repaired RTL's layout of
+the closing flow (run record Sign-off runs, section Layout of the closing flow
+(clean rebuild)), and the base's views are the ones to integrate. Its
+sign-off is OPEN on one item, listed in ``signoff/pending`` with its figure:
+the rate at the round-trip bound, 4.009 cycles per operation against 4.0.
+Setup holds +4.35 ps at SS (an estimate on the macros' typical-only views),
+no pin is over a slew, capacitance or fanout limit, and the clock-pin slew is
+53.1 ps at TT.
 
 The revision (run record ECO for the revised pin plan, section Revision on the
-branch-level layout) keeps these misses of the base, setup -28.6 ps on the same
-path; its moved ports meet their budgets and its base is kept.
+layout of the closing flow) is OPEN on the same item; setup holds +2.69 ps at
+SS in modes func and func_revised, its moved ports meet their budgets and its
+base is kept.
 
 Hold keeps at least 6 ps at every corner and mode, a goal of both sign-off
 configurations, because flat timing at a top has read the hold inside an ASAP7
 block 4 to 6 ps worse than the block timed alone (the sign-off command's notes
-on closing, ASAP7). The base holds +7.16 ps at FF, +12.29 ps at TT and
-+18.74 ps at SS (``signoff run signoff/teasel_cwe.toml`` on the layout with
-the slew stage and useful skew). The ``route_hold`` stage gives the margin after the clock
+on closing, ASAP7). The base holds +7.98 ps at FF, +12.05 ps at TT and
++16.55 ps at SS (``signoff run signoff/teasel_cwe.toml`` on the layout of
+the closing flow). The ``route_hold`` stage gives the margin after the clock
 balance, with a delay cell on each endpoint under 8 ps at FF, and the ECO's
 ``eco_hold`` stage gives the revision the same target after its route.
-The revision holds +7.47 ps at FF after it (its sign-off on the same layout). The top should still time the block flat at FF, and the
+The revision holds +7.42 ps at FF after it (its sign-off on the same layout). The top should still time the block flat at FF, and the
 Liberty views carry the paths as they are.
 
 The revision's sign-off configuration is ``signoff/teasel_cwe_eco.toml``; its

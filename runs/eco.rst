@@ -772,3 +772,96 @@ figures to ``runs/signoff.csv``.
 A second run without those rows (``--out build/eco/signoff_confirm``) ended::
 
     SIGNOFF OPEN teasel_cwe_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+
+Revision on the layout of the closing flow
+------------------------------------------
+
+The ECO ran on the final database of the base's clean rebuild with the
+closing flow (run record Sign-off runs, section Layout of the closing flow
+(clean rebuild)), by ``make eco-views`` alone in the build folder, beside the
+base's sign-off runs (flow of commit e439054, 8 threads, route stages 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (wall time)
+     - result
+   * - ``eco_place`` (109 s)
+     - 670 pins moved, 250 repeaters, repair cones of 3,939 cells; one resize
+       of the base (``_34219_``) undone because legalization moved it.
+       Placement estimate of the ``m_axi_aw*`` outputs +1.9 ps (+27.7 ps on
+       the earlier base; the difference was not traced)
+   * - ``eco_route`` (3,373 s)
+     - one DRT-1231 restart on 2 nets that the ECO did not touch; the route
+       then stayed at 113 violations to its last iteration. Routed ports on
+       the extraction: ``req_*`` inputs +14.5 ps, ``m_axi_aw*`` outputs
+       +16.5 ps, every other group above that
+   * - ``eco_hold`` (1,558 s)
+     - port setup: ``fanout20018`` BUFx3 to BUFx4 in place (worst port path
+       +14.55 to +16.51 ps); slew: ``wire23435`` BUFx2 to BUFx3 in place; 33
+       delay cells; 70 nets routed again, which cleared the 113 violations
+       (98, 3, 2, 1, 1, 0)
+   * - ``route_close`` round 1 (1,480 s)
+     - read setup -8.53 ps, hold +8.00 ps, no slew or capacitance pin, no
+       marker. The worst path, ``u_compare.read_valid_q_reg`` to
+       ``u_compare.merge_strobe_q[44]_reg``, is the base's (+11.0 ps on the
+       base's final database); ``_34169_`` INVx3 to
+       INVx4 in place on it (+2.76 ps in the session); 2 nets routed again,
+       0 violations
+   * - ``route_close`` round 2 (78 s)
+     - setup +2.69 ps, hold +8.00 ps, no slew or capacitance pin, no marker:
+       closed, no change
+   * - ``final``, views, GDS (95 s, 68 + 75 s, 10 s)
+     - setup +2.69 ps, hold +8.00 ps; the views' LEF check passes; ``make
+       check-floorplan-eco`` passes
+
+On that path the ECO's extraction loads the BUFx2 drivers ``fanout19995`` and
+``fanout19994`` with 35.1 and 30.8 fF, against 31.1 and 27.7 fF on the base's
+final database (the session of ``flow/final.tcl``'s extraction read with the
+base's SDC), and ``place14391`` with 17.1 against 16.1 fF: 19.5 ps of the
+path's slack. Whether the ECO's route moved those nets or ran its new wires
+beside them was not traced.
+
+``signoff run signoff/teasel_cwe_eco.toml -j 8 --out build/eco/signoff
+--record`` (about 20 minutes, beside the base's second run) ended::
+
+    SIGNOFF OPEN teasel_cwe_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen
+     - ports, logic, clock tree, pins, outline and placement of the base
+       unchanged
+   * - slack
+     - setup +2.69 ps at SS in modes func and func_revised (the base's path
+       from ``u_compare.merge_error_q_reg`` to
+       ``u_line_table.update_target[0]_reg``); ``m_axi_awvalid`` +16.4 ps in
+       mode func_revised; hold +7.42 ps at FF (``m_axi_rdata[121]`` to
+       ``u_compare.input_data_q[121]_reg``), +11.98 ps at TT, +16.22 ps at
+       SS; estimates on the macros' typical views
+   * - electrical
+     - no pin over a slew, capacitance or fanout limit
+   * - clocks
+     - clock-pin slew 53.1 ps at TT; clk port registers within 27.1 ps of
+       their mean at SS (19.1 ps TT, 14.7 ps FF)
+   * - routing, drc, lvs
+     - 0 violations, 0 shorts, 0 opens; pass
+   * - goals
+     - cells changed 286 (limit 1,500: 250 repeaters, 33 delay cells and 3
+       resizes in place by the ECO's logs); hold goal passes; rate 4.009
+       open
+   * - power
+     - 125.9 mW at SS (estimate)
+
+The run wrote the revision's 38 figures to ``runs/signoff.csv``, the cell count
+286 in place of 277.
+
+A second run, ``signoff run signoff/teasel_cwe_eco.toml -j 8 --out
+build/eco/signoff_confirm`` (about 22 minutes), compared them (record 40 of
+40 items)::
+
+    SIGNOFF OPEN teasel_cwe_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults

@@ -535,3 +535,21 @@ Runs
      - 305 router violations, not converging
      - not read
      - ``routing.rst``
+   * - commit e439054 flow (clock-pin slew at TT, closing rounds) on a clean build of the repaired RTL
+     - final database, sign-off
+     - +4.35 (sign-off, SS)
+     - 0
+     - +7.98 (sign-off, FF)
+     - 0
+     - 0 (sign-off pass); no pin over an electrical limit
+     - 7,536 without macros
+     - ``routing.rst``, ``signoff.rst``
+   * - same, revision by ECO for the revised pin plan
+     - ECO final database, sign-off
+     - +2.69 (sign-off, SS)
+     - 0
+     - +7.42 (sign-off, FF)
+     - 0
+     - 0 (sign-off pass); no pin over an electrical limit
+     - 7,567 without macros
+     - ``eco.rst``

@@ -60,17 +60,17 @@ teasel_cwe_eco,bench_same_line_round_trip_cycles,45
 teasel_cwe_eco,bench_same_line_turnaround_cycles,5
 teasel_cwe_eco,bench_turnaround_over_backlog_max,6
 teasel_cwe_eco,bench_turnaround_samples,178
-teasel_cwe_eco,cell_area_um2,7584.4
-teasel_cwe_eco,cells_changed,277
+teasel_cwe_eco,cell_area_um2,7567.34
+teasel_cwe_eco,cells_changed,286
 teasel_cwe_eco,core_area_um2,45163
 teasel_cwe_eco,die_area_um2,47057.2
 teasel_cwe_eco,excepted_endpoints,1594
 teasel_cwe_eco,exceptions,16
-teasel_cwe_eco,hold_slack_ns,0.007467
+teasel_cwe_eco,hold_slack_ns,0.007423
 teasel_cwe_eco,max_delays_ns,10.941
 teasel_cwe_eco,period_ns,0.941
-teasel_cwe_eco,power_mw,125.974
-teasel_cwe_eco,setup_slack_ns,0.003473
+teasel_cwe_eco,power_mw,125.898
+teasel_cwe_eco,setup_slack_ns,0.002687
 teasel_cwe_eco,synth_cells,40507
 teasel_cwe_eco,timed_endpoints,74122
-teasel_cwe_eco,wire_length_um,893881
+teasel_cwe_eco,wire_length_um,888191

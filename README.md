@@ -6,11 +6,11 @@ The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) in an L-shaped out
 
 ![Routed design](runs/routed.png)
 
-The picture (`make picture`, drawn from the final database of the repaired RTL's layout with the slew stage and useful skew, commit aa1e11a flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7.
+The picture (`make picture`, drawn from the final database of the repaired RTL's layout of the closing flow, commit e439054 flow) shows the macros in amber, the logic cells in grey and the signal wiring up to M7.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views with the flow of commit aa1e11a (a slew stage on the detailed route's extraction, useful skew in the clock stage, slow-driver resizing before the hold cells) and signed off as SIGNOFF OPEN: every check passes but the rate goal, with setup +4.11 ps at SS, no pin over an electrical limit and the clock figures met (`runs/signoff.rst`, section "Layout with the slew stage and useful skew"). Its revision for the new pin plan, an ECO on that base, signs off OPEN in the same way: the base kept, every port budget met, setup +3.47 ps and no electrical miss (`runs/eco.rst`, section "Revision on the layout with the slew stage and useful skew"). The layouts before it missed setup by 26.8 ps (commit 4a21dcd flow, with 156 data pins over the slew limit) and by 18.2 ps (commit d230874 flow, with slew and clock misses on its tree). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
+The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views from a clean build with the flow of commit e439054 (a slew stage on the detailed route's extraction, useful skew and a clock-pin slew step at TT in the clock stage, slow-driver resizing before the hold cells, closing rounds on the last route) and signed off as SIGNOFF OPEN: every check passes but the rate goal, with setup +4.35 ps at SS, clock-pin slew 53.1 ps at TT, no pin over an electrical limit and no routing marker (`runs/signoff.rst`, section "Layout of the closing flow (clean rebuild)"). Its revision for the new pin plan, an ECO on that base, signs off OPEN in the same way: the base kept, every port budget met, setup +2.69 ps and no electrical miss (`runs/eco.rst`, section "Revision on the layout of the closing flow"). A clean build with the flow of commit 6e863f4 missed setup by 5.11 ps, the clock-pin slew by 3.2 ps at TT and left one M2 spacing marker (`runs/routing.rst`, section "Clean rebuild, clock-pin slew at TT and closing rounds"); earlier layouts missed setup by 26.8 ps (commit 4a21dcd flow, with 156 data pins over the slew limit) and by 18.2 ps (commit d230874 flow, with slew and clock misses on its tree). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,13 +20,13 @@ The design is **not signed off**. The RTL was repaired after freeze (commit 0906
 | turnaround behind a written line | 8 cycles plus the backlog term of `doc/interface.rst` | 8 in the report's case; at most 6 over the term | as above (`runs/rtl_repairs.rst`) |
 | `m_axi_bready` low | at most 6 cycles, only after 3 B handshakes in 11 cycles | at most 4 cycles, after at least 5 | as above |
 | coverage, mutants | 90% of lines and branches; 85% and 70% caught | 100% and 100%; 100% and 95% (one survivor, `runs/rtl_repairs.rst`) | as above |
-| cells | about 46,000 planned | 40,519 after synthesis; 49,840 standard cells on the final database (+8.3%) | `make synth`; `make figures`, layout with the slew stage and useful skew |
-| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um fixed at freeze, die 47,057 um²); 58.4% on the final database | as above |
-| core clock | 941 ps at SS, hold also at FF | setup +4.11 ps at SS (pass); hold +7.16 ps at FF, +12.29 ps at TT, +18.74 ps at SS (estimates) | `signoff run`, layout with the slew stage and useful skew |
-| hold margin for flat timing at the top | at least 6 ps at every corner and mode (own goal) | +7.16 ps (pass) | as above |
-| SLVT share | at most 28% of cells | 4.4% (2,185 of 49,840) | `make figures`, as above |
-| clock | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | 26.9 ps at SS; 57.7 ps (pass) | `signoff run`, as above |
-| clk registers, own figure | within 60 ps; macros ahead of the register mean | 335.3 to 392.4 ps (57.1 ps, pass); latest macro 9.3 ps ahead of the mean (pass) | `make figures`, as above |
+| cells | about 46,000 planned | 40,519 after synthesis; 49,779 standard cells on the final database (+8.2%) | `make synth`; `make figures`, layout of the closing flow |
+| utilization of the core L | 52% at floorplan | 52.2% at floorplan (outline 265.7 x 177.1 um fixed at freeze, die 47,057 um²); 58.3% on the final database | as above |
+| core clock | 941 ps at SS, hold also at FF | setup +4.35 ps at SS (pass); hold +7.98 ps at FF, +12.05 ps at TT, +16.55 ps at SS (estimates) | `signoff run`, layout of the closing flow |
+| hold margin for flat timing at the top | at least 6 ps at every corner and mode (own goal) | +7.98 ps (pass) | as above |
+| SLVT share | at most 28% of cells | 4.4% (2,192 of 49,779) | `make figures`, as above |
+| clock | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | 27.7 ps at SS; 53.1 ps (pass) | `signoff run`, as above |
+| clk registers, own figure | within 60 ps; macros ahead of the register mean | 337.6 to 395.0 ps (57.4 ps, pass); latest macro 11.1 ps ahead of the mean (pass) | `make figures`, as above |
 | slew, capacitance | 250 ps; the cells' limits | no pin over (pass) | `signoff run`, as above |
 | routing, DRC, LVS | clean | pass | as above |
 | static IR drop, power | 2% per rail; reported | pass; 125.7 mW at SS (estimates) | as above |
@@ -36,12 +36,12 @@ Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), on the
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frozen base | ports, logic, clock tree, pins, outline and placement kept | pass (the ECO placement undid one resize whose cell legalization moved) | `signoff run`, ECO on the layout with the slew stage and useful skew (`runs/eco.rst`) |
-| cells changed | at most 1,500 | 277 by the sign-off command's count (the ECO's logs: 250 repeaters and 25 hold delay cells added, 1 driver resized in place for slew on the route's extraction) | as above |
-| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | every moved port meets its budget (`m_axi_aw*` outputs +30.3 ps on the ECO route's extraction) | as above |
-| core clock | 941 ps at SS, hold also at FF | setup +3.47 ps at SS in modes func and func_revised (pass); hold +7.47 ps at FF (estimates) | as above |
-| hold margin for flat timing at the top | at least 6 ps (own goal) | +7.47 ps (pass) | as above |
-| clock, IR drop, power | clock-pin slew 60 ps; 2% per rail; reported | 57.7 ps (pass); IR pass; 126.0 mW (estimates) | as above |
+| frozen base | ports, logic, clock tree, pins, outline and placement kept | pass (the ECO placement undid one resize whose cell legalization moved) | `signoff run`, ECO on the layout of the closing flow (`runs/eco.rst`) |
+| cells changed | at most 1,500 | 286 by the sign-off command's count (the ECO's logs: 250 repeaters and 33 hold delay cells added; in place, 1 driver resized for port setup, 1 for slew and 1 inverter for a base path's setup) | as above |
+| port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | every moved port meets its budget (`m_axi_aw*` outputs +16.5 ps on the ECO route's extraction, `m_axi_awvalid` +16.4 ps at sign-off) | as above |
+| core clock | 941 ps at SS, hold also at FF | setup +2.69 ps at SS in modes func and func_revised (pass); hold +7.42 ps at FF (estimates) | as above |
+| hold margin for flat timing at the top | at least 6 ps (own goal) | +7.42 ps (pass) | as above |
+| clock, IR drop, power | clock-pin slew 60 ps; 2% per rail; reported | 53.1 ps (pass); IR pass; 125.9 mW (estimates) | as above |
 | slew, capacitance | 250 ps; the cells' limits | no pin over (pass) | as above |
 | routing, DRC, LVS | clean | pass | as above |
 | views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | as above |
@@ -53,20 +53,22 @@ The macros have typical-only timing views, so every slack, power and IR figure i
 Closed:
 
 - The RTL, its testbench, the protocol models and the whole flow to GDS and the hand-off views, at full size, for the base and for the revised pin plan. RTL freeze is declared at commit 893c190. The RTL has changed twice since: at commit 09060d1 for three testbench cases that failed on the frozen RTL (`release_order`, `control_reload`, `snapshot_after_fabric_reset`), and at commit 5ff2010 to cut the RELEASE queue to four places after the 64-place queue failed to route; `runs/rtl_repairs.rst` gives the causes. `runs/rtl_repairs/small_release_queue.patch` is that cut as first tried, against commit e770116; it is kept as a record and is not applied by the build or CI.
-- The repaired RTL laid out and signed off on both revisions, last with the branch-level tree (commit 4a21dcd flow), with every miss listed in `signoff/pending`.
+- The repaired RTL laid out and signed off on both revisions, last with the closing flow of commit e439054, with every miss listed in `signoff/pending`.
 - The clock tree's slow second level: each second-level net of clk is cut into branches of at most 8 cluster buffers within 80 um, each under a BUFx12f (commit 0740757, `runs/clock_tree.rst`). On the branch-level layout no clock pin breaks the slew limit, the clock-pin slew passes, the clk registers lie within 56.2 ps and the latest macro clock is 14.6 ps ahead of their mean; the four earlier trials on the route of that level are in `runs/routing.rst`.
 - On the frozen RTL (release 1.1 and the commit 464dcf3 flow), every sign-off check except the goals passed on both revisions.
-- Setup, slew and capacitance on the repaired RTL's layout (commits f4899f3, 34886bf, aa1e11a; run record Routing, section "Slew stage and useful skew on the branch-level layout"). A `route_slew` stage mends the nets over the slew or capacitance limit on the detailed route's extraction (driver resizing, the resizer's buffering, repeaters on long nets that the buffering left), with only the changed nets routed again: 282 pins over the slew limit to 6 and the capacitance pin to none. `route_clock` gained useful skew: the worst setup endpoint's launching group takes an SLVT twin, its capturing group an RVT twin or a delay buffer after its driver, inside the 57 ps register window and with the macros ahead of the register mean; the die-crossing path from `u_compare.merge_error_q_reg` to `u_line_table.update_target` went from -24.13 to +4.29 ps on the stage's extraction, its launching group having been 56 ps later than its capturing group. `route_hold` resizes the drivers of the nets still over the slew limit (three BUFx2 that the buffering placed 90 to 120 um from their loads) and the worst setup paths' cells before its delay cells. The base signs off OPEN with setup +4.11 ps, hold +7.16 ps and no electrical miss. The revision's ECO resizes, in place, the driver of a base net that its route takes over the slew limit (`eco/eco_hold.tcl`), and signs off OPEN with setup +3.47 ps and hold +7.47 ps.
+- Setup, slew and capacitance on the repaired RTL's layout (commits f4899f3, 34886bf, aa1e11a; run record Routing, section "Slew stage and useful skew on the branch-level layout"). A `route_slew` stage mends the nets over the slew or capacitance limit on the detailed route's extraction (driver resizing, the resizer's buffering, repeaters on long nets that the buffering left), with only the changed nets routed again: 282 pins over the slew limit to 6 and the capacitance pin to none. `route_clock` gained useful skew: the worst setup endpoint's launching group takes an SLVT twin, its capturing group an RVT twin or a delay buffer after its driver, inside the 57 ps register window and with the macros ahead of the register mean; the die-crossing path from `u_compare.merge_error_q_reg` to `u_line_table.update_target` went from -24.13 to +4.29 ps on the stage's extraction, its launching group having been 56 ps later than its capturing group. `route_hold` resizes the drivers of the nets still over the slew limit (three BUFx2 that the buffering placed 90 to 120 um from their loads) and the worst setup paths' cells before its delay cells. On the build that made them, the base signed off OPEN with setup +4.11 ps and the revision with +3.47 ps. The revision's ECO resizes, in place, the driver of a base net that its route takes over the slew limit (`eco/eco_hold.tcl`).
+- The failures of a clean build of commit 6e863f4, mended by the flow of commit e439054 (run record Routing, section "Clean rebuild, clock-pin slew at TT and closing rounds"). `route_clock` times a TT corner and gives a clock group's driver over 57 ps at TT its SLVT twin or a larger master (the gate clone `u_compare.u_old_gate.u_icg_clone_11`, 67.8 ps, took ICGx6p67DC, 52.3 ps); its useful skew may leave hold at -8 ps for `route_hold` to mend, which took the die-crossing path to +3.53 ps on its extraction. `route_close` judges the last route's extraction and router report in rounds and mends slow drivers, setup paths, hold and router markers (the M2 marker of `net18125` at the notch cleared in its first round); on the ECO it keeps the base's cells in place. The base signs off OPEN with setup +4.35 ps, hold +7.98 ps and clock-pin slew 53.1 ps at TT, and the revision with setup +2.69 ps and hold +7.42 ps (`runs/signoff.rst` and `runs/eco.rst`).
 
 Open:
 
-- The flow of commit e439054 (the clock stage's slew step at TT, a hold floor of -8 ps for useful skew, the closing rounds) has been run from the clean build's `route_registers` database to `final` and the base views: `route_clock` setup +3.53 ps and clock-pin slew 53.1 ps at TT on its extraction, `route_hold` +4.67 ps and hold +6.27 ps, and `route_close` closed in its second round with setup +4.35 ps, hold +7.74 ps, no pin over a slew or capacitance limit and no router marker (the M2 marker of `net18125` at the notch cleared by its new route). Neither sign-off run has been made on it, and the ECO has not been rebuilt on it (a second make started beside the first stopped on the stage checksum files, so two makes must not share a build folder). Until both sign-off runs are made, the figures below are those of the earlier layout and the failures of a clean `make signoff` on commit 6e863f4 (setup -5.11 ps, clock-pin slew 63.2 ps at TT, one M2 spacing marker; on the revision also one slew pin and the recorded cell count) stand.
+- The build that the sign-off runs judged was made in steps: a clean build of commit 6e863f4 to `route_registers`, whose stages commit e439054 does not change (their input checksums matched, so none reran), then `make views` and `make eco-views` with the flow of commit e439054. One `make signoff` from a clean checkout, in one command, is not done.
+- On the revision, the ECO's route took a path of the base, `u_compare.read_valid_q_reg` to `u_compare.merge_strobe_q[44]_reg`, from +11.0 ps to -8.53 ps (its BUFx2 fanout drivers' loads rose by 3 to 4 fF); the closing round mended it by resizing an inverter in place, to +2.69 ps. Why those loads rose was not traced (`runs/eco.rst`).
 - The route repair stage's second round repaired on an estimate that read -1.98 ps where the extraction of the commit d230874 layout read -52.21 ps, and in a fresh session that estimate gives the clock nets no wire load (`runs/routing.rst`, section "Estimate of the route repair's second round"). The stage is off the way to the final database, so the question concerns it alone.
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
 - `flow/route_slew.tcl` still holds its own copy of the slew procedures that `flow/slew_repair.tcl` now holds for `route_hold` and `eco_hold`; it is to source that file the next time the stage reruns anyway, since any change to it reruns every route stage after it.
 - The resizer's buffering in `route_slew` places BUFx2 drivers on long wires that the extraction reads slow: one on the worst setup path (`route_eco`'s first setup step resized it, -39.22 to -26.40 ps in the session), three over the slew limit at the base's last stage and one at the revision's, all mended by resizing on a later extraction. Sizing the buffering's drivers for the routed wire is not done.
-- Detailed routes that stop with violations: `route_slew`'s route (171 after a DRT-1231 restart) and the ECO's `eco_route` (137) each ended with violations that the next stage's route of its changed nets cleared; nothing in the flow stops on violations left by its last route, which the sign-off routing and DRC checks judge.
-- `runs/signoff.csv` holds both revisions' figures from the layout with the slew stage and useful skew (`--record`). One `make signoff` from a clean checkout, and a release from it, are not done. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL.
+- Detailed routes that stop with violations: `route_slew`'s route (171 after a DRT-1231 restart) and the ECO's `eco_route` (113 on the last build) each ended with violations that the next stage's route of its changed nets cleared. `route_close` mends the markers of the last route, but after its last round the flow does not stop on what is left; the sign-off routing and DRC checks judge it.
+- `runs/signoff.csv` holds both revisions' figures from the layout of the closing flow (`--record`); second runs of both configurations compare them. A release from this layout is not made. Release 1.1 (the commit whose message begins with "Release 1.1") is the latest release, of the frozen RTL.
 - The macros have typical-only views, so every slack, power and IR figure is an estimate.
 
 ## Running
