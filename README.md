@@ -61,7 +61,7 @@ Closed:
 
 Open:
 
-- The build that the sign-off runs judged was made in steps: a clean build of commit 6e863f4 to `route_registers`, whose stages commit e439054 does not change (their input checksums matched, so none reran), then `make views` and `make eco-views` with the flow of commit e439054. One `make signoff` from a clean checkout, in one command, is not done.
+- The build that the sign-off runs judged was made in steps: a clean build of commit 6e863f4 to `route_registers`, whose stages commit e439054 does not change (their input checksums matched, so none reran), then `make views` and `make eco-views` with the flow of commit e439054. A second run of the stages from `route_clock` to `final`, in another checkout and build folder, gave a final DEF and netlist identical byte for byte (`runs/routing.rst`). One `make signoff` from a clean checkout, in one command, is not done, and the ECO was not run a second time.
 - On the revision, the ECO's route took a path of the base, `u_compare.read_valid_q_reg` to `u_compare.merge_strobe_q[44]_reg`, from +11.0 ps to -8.53 ps (its BUFx2 fanout drivers' loads rose by 3 to 4 fF); the closing round mended it by resizing an inverter in place, to +2.69 ps. Why those loads rose was not traced (`runs/eco.rst`).
 - The route repair stage's second round repaired on an estimate that read -1.98 ps where the extraction of the commit d230874 layout read -52.21 ps, and in a fresh session that estimate gives the clock nets no wire load (`runs/routing.rst`, section "Estimate of the route repair's second round"). The stage is off the way to the final database, so the question concerns it alone.
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
