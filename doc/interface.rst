@@ -679,11 +679,29 @@ turnaround.
 
 The read-to-write latency runs from the R handshake edge to the W handshake
 edge of the same operation, with ``m_axi_wready`` high. It is 5 cycles with the
-request stream idle or full, against the limit of 7. This holds for R beats
-spaced as the stream delivers operations, one every four cycles or more. R beats
-in consecutive cycles contend for the compare and the write port, and the later
-ones take longer (up to 9 cycles in the testbench's runs). Such a burst is
-contention and is not held to the limit.
+request stream idle or full, against the limit of 7, under two conditions: the R
+beats are spaced as the stream delivers operations, one every four cycles or
+more, and at most two B handshakes of other operations fall from 8 to 2 cycles
+before the R handshake. Outside them the operation meets contention, which is
+not held to the limit:
+
+* R beats closer together than four cycles contend for the compare and the
+  write port. Each waits for the beats ahead of it, so the latency grows with
+  the length of the burst (8 cycles in the sign-off bench's run with bunched
+  reads, ``bench_read_to_write_bunched_cycles`` in ``runs/signoff.csv``).
+* B handshakes contend at the line table. It decides RELEASEs one a cycle in
+  completion order, and an INSERT before them, so the RELEASE of a mismatch (or
+  read error) whose R handshake came just before waits for the RELEASEs of the
+  written lines that completed ahead of it. The compare's decision stage holds
+  that RELEASE and takes no later operation until it leaves, so the next
+  match's W register is loaded late. With three to five B handshakes in the
+  span the write comes at most 6 cycles after the R handshake, with six at most
+  7, and with seven, one in each cycle of the span, at most 9. The 8 and 9 occur
+  only where the R handshake falls in the cycle of a header handshake or the one
+  after it. The window and these bounds come from a sweep of one to seven
+  bunched B handshakes over each phase of the R beats, and from random runs on
+  64 and 48 entries, made outside the committed testbench, whose runs do not
+  aim B handshakes at this span.
 
 Responses can run ahead of the stream's consumer. With ``rsp_ready`` low, up to
 ``ENTRIES`` + 2 operations can be accepted without a response: every entry and

@@ -276,8 +276,14 @@ Read-to-write latency
      - W handshake with ``m_axi_wready`` high.
 
 This is 5 cycles with the stream idle or full, against the limit of 7, and 6
-for a start that meets a held write. The stage boundaries may move in the RTL,
-but no further register stage is allowed.
+for a start that meets a held write, where at most two B handshakes of other
+operations fall from 8 to 2 cycles before the R handshake. More B handshakes in
+that span are contention at the line table: the RELEASE of a mismatch read just
+before waits in the compare's decision stage for the RELEASEs of the written
+lines that completed ahead of it, and the next match's W register is loaded
+late, up to 9 cycles after its R handshake (Teasel-CWE interface, section
+Throughput and latency). The stage boundaries may move in the RTL, but no
+further register stage is allowed.
 
 Throughput
 ----------
