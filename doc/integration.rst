@@ -311,12 +311,15 @@ VDD and VSS. That is the block's share, measured from its M9 pins. The drop in
 the top's grid down to those pins adds to it, so the chip's budget must hold the
 top's drop in addition to the block's 12.6 mV.
 
-On the layout of the repaired RTL the drop was 0.92% on VSS and 1.21% on
-VDD (7.64 mV, at ``u_meta_enables``), against the 2%. The power was 126.8 mW
-at SS, about 201 mA at 0.63 V, with the workload run's activity and the macro
-powers of the specification (``signoff run signoff/teasel_cwe.toml``, an
-estimate). The first routed pass, with one M5 strap set for every
-macro, dropped 12.0%; its record is in the run record Power grid.
+On the delivered layout, the repaired RTL's layout of the closing flow (run
+record Sign-off runs, section Layout of the closing flow (clean rebuild)), the
+drop is 0.96% on VSS (6.05 mV, at ``route_slew_repeater_17_23662``) and 1.80%
+on VDD (11.3 mV, at the clock buffer ``clkbuf_2_2_0_clk``), against the 2%. The
+power is 125.7 mW at SS, about 199 mA at 0.63 V, with the workload run's
+activity and the macro powers of the specification (``signoff run
+signoff/teasel_cwe.toml``, an estimate). The revision drops 0.96% on VSS and
+1.83% on VDD (11.5 mV at the same buffer) and takes 125.9 mW (``signoff run
+signoff/teasel_cwe_eco.toml`` on its layout, an estimate).
 
 Views
 -----
@@ -400,8 +403,9 @@ on closing, ASAP7). The base holds +7.98 ps at FF, +12.05 ps at TT and
 the closing flow). The ``route_hold`` stage gives the margin after the clock
 balance, with a delay cell on each endpoint under 8 ps at FF, and the ECO's
 ``eco_hold`` stage gives the revision the same target after its route.
-The revision holds +7.42 ps at FF after it (its sign-off on the same layout). The top should still time the block flat at FF, and the
-Liberty views carry the paths as they are.
+The revision holds +7.42 ps at FF after it (its sign-off on the same layout).
+The top should still time the block flat at FF, and the Liberty views carry the
+paths as they are.
 
 The revision's sign-off configuration is ``signoff/teasel_cwe_eco.toml``; its
 mode ``func_revised`` holds the 470 ps and 489 ps budgets, which the moved

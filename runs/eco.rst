@@ -854,8 +854,10 @@ beside them was not traced.
      - cells changed 286 (limit 1,500: 250 repeaters, 33 delay cells and 3
        resizes in place by the ECO's logs); hold goal passes; rate 4.009
        open
-   * - power
-     - 125.9 mW at SS (estimate)
+   * - power, IR drop
+     - 125.9 mW at SS; static drop 1.83% on VDD (11.5 mV at
+       ``clkbuf_2_2_0_clk``), 0.96% on VSS (6.05 mV at
+       ``route_slew_repeater_17_23662``), limit 2% (estimates)
 
 The run wrote the revision's 38 figures to ``runs/signoff.csv``, the cell count
 286 in place of 277.

@@ -10,7 +10,7 @@ The picture (`make picture`, drawn from the final database of the repaired RTL's
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was repaired after freeze (commit 09060d1: RELEASEs in completion order, no header cycle lost at a control load, no stale snapshot after a long fabric reset), and its written-line RELEASE queue was then cut to four places, with `m_axi_bready` held while it fills, because a 64-place queue did not route (commit 5ff2010, `runs/rtl_repairs.rst`). That RTL has been laid out to GDS and views from a clean build with the flow of commit e439054 (a slew stage on the detailed route's extraction, useful skew and a clock-pin slew step at TT in the clock stage, slow-driver resizing before the hold cells, closing rounds on the last route) and signed off as SIGNOFF OPEN: every check passes but the rate goal, with setup +4.35 ps at SS, clock-pin slew 53.1 ps at TT, no pin over an electrical limit and no routing marker (`runs/signoff.rst`, section "Layout of the closing flow (clean rebuild)"). Its revision for the new pin plan, an ECO on that base, signs off OPEN in the same way: the base kept, every port budget met, setup +2.69 ps and no electrical miss (`runs/eco.rst`, section "Revision on the layout of the closing flow"). A clean build with the flow of commit 6e863f4 missed setup by 5.11 ps, the clock-pin slew by 3.2 ps at TT and left one M2 spacing marker (`runs/routing.rst`, section "Clean rebuild, clock-pin slew at TT and closing rounds"); earlier layouts missed setup by 26.8 ps (commit 4a21dcd flow, with 156 data pins over the slew limit) and by 18.2 ps (commit d230874 flow, with slew and clock misses on its tree). Release 1.1 (frozen RTL) met timing; its figures are in the same record.
+The design is **not signed off**: both revisions sign off OPEN on the rate goal alone, the only item in `signoff/pending`. The RTL is the repaired RTL: RELEASEs in completion order, no header cycle lost at a control load and no stale snapshot after a long fabric reset (commit 09060d1), and a written-line RELEASE queue of four places, with `m_axi_bready` held while it fills (commit 5ff2010); `runs/rtl_repairs.rst` gives the causes. The delivered layout is that RTL's layout of the closing flow (commit e439054 flow; run record Sign-off runs, section "Layout of the closing flow (clean rebuild)"). `signoff run signoff/teasel_cwe.toml` on it ends SIGNOFF OPEN with every check passing but the rate goal: setup +4.35 ps at SS, hold +7.98 ps at FF, clock-pin slew 53.1 ps at TT, no pin over an electrical limit and no routing marker. Its revision for the new pin plan, an ECO on that base, signs off OPEN in the same way: the base kept, every port budget met, setup +2.69 ps, hold +7.42 ps and no electrical miss (`runs/eco.rst`, section "Revision on the layout of the closing flow"). The figures below are those two runs' unless a row names another. The records of earlier layouts, and of release 1.1 (frozen RTL), are in `runs/routing.rst`, `runs/signoff.rst` and `runs/eco.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ The design is **not signed off**. The RTL was repaired after freeze (commit 0906
 | clk registers, own figure | within 60 ps; macros ahead of the register mean | 337.6 to 395.0 ps (57.4 ps, pass); latest macro 11.1 ps ahead of the mean (pass) | `make figures`, as above |
 | slew, capacitance | 250 ps; the cells' limits | no pin over (pass) | `signoff run`, as above |
 | routing, DRC, LVS | clean | pass | as above |
-| static IR drop, power | 2% per rail; reported | pass; 125.7 mW at SS (estimates) | as above |
+| static IR drop, power | 2% per rail; reported | 1.80% on VDD (11.3 mV at `clkbuf_2_2_0_clk`), 0.96% on VSS (pass); 125.7 mW at SS (estimates) | as above |
 | scan shift, reset simulation | every chain shifts; no unknown control output | 16 chains, 10,334 flip-flops (pass); 2,698 samples known (pass) | `make scan-flush`, `make reset-sim`, as above |
 
 Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), on the same layout:
@@ -41,7 +41,7 @@ Revised pin plan (ECO on the routed base, `signoff/teasel_cwe_eco.toml`), on the
 | port budgets | transport 470 ps, write channels 489 ps (mode `func_revised`) | every moved port meets its budget (`m_axi_aw*` outputs +16.5 ps on the ECO route's extraction, `m_axi_awvalid` +16.4 ps at sign-off) | as above |
 | core clock | 941 ps at SS, hold also at FF | setup +2.69 ps at SS in modes func and func_revised (pass); hold +7.42 ps at FF (estimates) | as above |
 | hold margin for flat timing at the top | at least 6 ps (own goal) | +7.42 ps (pass) | as above |
-| clock, IR drop, power | clock-pin slew 60 ps; 2% per rail; reported | 53.1 ps (pass); IR pass; 125.9 mW (estimates) | as above |
+| clock, IR drop, power | clock-pin slew 60 ps; 2% per rail; reported | 53.1 ps (pass); 1.83% on VDD (11.5 mV at `clkbuf_2_2_0_clk`), 0.96% on VSS (pass); 125.9 mW (estimates) | as above |
 | slew, capacitance | 250 ps; the cells' limits | no pin over (pass) | as above |
 | routing, DRC, LVS | clean | pass | as above |
 | views, revised pin sides | every port on its revised side | `make eco-views` LEF check and `make check-floorplan-eco` pass | as above |
@@ -53,17 +53,17 @@ The macros have typical-only timing views, so every slack, power and IR figure i
 Closed:
 
 - The RTL, its testbench, the protocol models and the whole flow to GDS and the hand-off views, at full size, for the base and for the revised pin plan. RTL freeze is declared at commit 893c190. The RTL has changed twice since: at commit 09060d1 for three testbench cases that failed on the frozen RTL (`release_order`, `control_reload`, `snapshot_after_fabric_reset`), and at commit 5ff2010 to cut the RELEASE queue to four places after the 64-place queue failed to route; `runs/rtl_repairs.rst` gives the causes. `runs/rtl_repairs/small_release_queue.patch` is that cut as first tried, against commit e770116; it is kept as a record and is not applied by the build or CI.
-- The repaired RTL laid out and signed off on both revisions, last with the closing flow of commit e439054, with every miss listed in `signoff/pending`.
-- The clock tree's slow second level: each second-level net of clk is cut into branches of at most 8 cluster buffers within 80 um, each under a BUFx12f (commit 0740757, `runs/clock_tree.rst`). On the branch-level layout no clock pin breaks the slew limit, the clock-pin slew passes, the clk registers lie within 56.2 ps and the latest macro clock is 14.6 ps ahead of their mean; the four earlier trials on the route of that level are in `runs/routing.rst`.
+- The delivered layout, the repaired RTL's layout of the closing flow (commit e439054 flow), signed off on both revisions with the rate goal the only open item (run record Sign-off runs, section "Layout of the closing flow (clean rebuild)"; run record ECO for the revised pin plan, section "Revision on the layout of the closing flow").
+- The clock tree: each second-level net of clk is cut into branches of at most 8 cluster buffers within 80 um, each under a BUFx12f (commit 0740757, `runs/clock_tree.rst`), and `route_clock` holds each clock group's driver under 57 ps at TT, balances the groups and applies useful skew on the route's extraction (`doc/plan.rst`, Implementation flow). On the delivered layout the clock-pin slew is 53.1 ps at TT, the clk registers lie within 57.4 ps and the latest macro clock is 11.1 ps ahead of their mean (`make figures`).
+- Setup, slew, capacitance, hold and routing markers on the detailed route's extraction, by the stages of `doc/plan.rst`, Implementation flow: `route_slew` mends the nets over the slew or capacitance limit, `route_eco` and `route_registers` setup, by resizing and SLVT twins, `route_hold` slow drivers, the worst setup paths and hold, and `route_close` judges the last route's extraction and router report in rounds. On the revision, `eco_hold` and the same closing rounds do this after the ECO's route and keep the base's cells in place. The run record Routing gives each stage's figures on the delivered layout (section "Clean rebuild, clock-pin slew at TT and closing rounds").
 - On the frozen RTL (release 1.1 and the commit 464dcf3 flow), every sign-off check except the goals passed on both revisions.
-- Setup, slew and capacitance on the repaired RTL's layout (commits f4899f3, 34886bf, aa1e11a; run record Routing, section "Slew stage and useful skew on the branch-level layout"). A `route_slew` stage mends the nets over the slew or capacitance limit on the detailed route's extraction (driver resizing, the resizer's buffering, repeaters on long nets that the buffering left), with only the changed nets routed again: 282 pins over the slew limit to 6 and the capacitance pin to none. `route_clock` gained useful skew: the worst setup endpoint's launching group takes an SLVT twin, its capturing group an RVT twin or a delay buffer after its driver, inside the 57 ps register window and with the macros ahead of the register mean; the die-crossing path from `u_compare.merge_error_q_reg` to `u_line_table.update_target` went from -24.13 to +4.29 ps on the stage's extraction, its launching group having been 56 ps later than its capturing group. `route_hold` resizes the drivers of the nets still over the slew limit (three BUFx2 that the buffering placed 90 to 120 um from their loads) and the worst setup paths' cells before its delay cells. On the build that made them, the base signed off OPEN with setup +4.11 ps and the revision with +3.47 ps. The revision's ECO resizes, in place, the driver of a base net that its route takes over the slew limit (`eco/eco_hold.tcl`).
-- The failures of a clean build of commit 6e863f4, mended by the flow of commit e439054 (run record Routing, section "Clean rebuild, clock-pin slew at TT and closing rounds"). `route_clock` times a TT corner and gives a clock group's driver over 57 ps at TT its SLVT twin or a larger master (the gate clone `u_compare.u_old_gate.u_icg_clone_11`, 67.8 ps, took ICGx6p67DC, 52.3 ps); its useful skew may leave hold at -8 ps for `route_hold` to mend, which took the die-crossing path to +3.53 ps on its extraction. `route_close` judges the last route's extraction and router report in rounds and mends slow drivers, setup paths, hold and router markers (the M2 marker of `net18125` at the notch cleared in its first round); on the ECO it keeps the base's cells in place. The base signs off OPEN with setup +4.35 ps, hold +7.98 ps and clock-pin slew 53.1 ps at TT, and the revision with setup +2.69 ps and hold +7.42 ps (`runs/signoff.rst` and `runs/eco.rst`).
 
 Open:
 
 - The build that the sign-off runs judged was made in steps: a clean build of commit 6e863f4 to `route_registers`, whose stages commit e439054 does not change (their input checksums matched, so none reran), then `make views` and `make eco-views` with the flow of commit e439054. A second run of the stages from `route_clock` to `final`, in another checkout and build folder, gave a final DEF and netlist identical byte for byte (`runs/routing.rst`). One `make signoff` from a clean checkout, in one command, is not done, and the ECO was not run a second time.
 - On the revision, the ECO's route took a path of the base, `u_compare.read_valid_q_reg` to `u_compare.merge_strobe_q[44]_reg`, from +11.0 ps to -8.53 ps (its BUFx2 fanout drivers' loads rose by 3 to 4 fF); the closing round mended it by resizing an inverter in place, to +2.69 ps. Why those loads rose was not traced (`runs/eco.rst`).
 - The route repair stage's second round repaired on an estimate that read -1.98 ps where the extraction of the commit d230874 layout read -52.21 ps, and in a fresh session that estimate gives the clock nets no wire load (`runs/routing.rst`, section "Estimate of the route repair's second round"). The stage is off the way to the final database, so the question concerns it alone.
+- The read-to-write latency after bunched B handshakes (`doc/interface.rst`, Throughput and latency: at most 6 to 9 cycles, by how many fall from 8 to 2 cycles before the R handshake) rests on a sweep and random runs outside the committed testbench; no bench run aims B handshakes at that span.
 - The rate goal: 4.009 cycles per operation at the 248-cycle round trip, against 4.0 (`signoff/pending`, `runs/rate.rst`).
 - `flow/route_slew.tcl` still holds its own copy of the slew procedures that `flow/slew_repair.tcl` now holds for `route_hold` and `eco_hold`; it is to source that file the next time the stage reruns anyway, since any change to it reruns every route stage after it.
 - The resizer's buffering in `route_slew` places BUFx2 drivers on long wires that the extraction reads slow: one on the worst setup path (`route_eco`'s first setup step resized it, -39.22 to -26.40 ps in the session), three over the slew limit at the base's last stage and one at the revision's, all mended by resizing on a later extraction. Sizing the buffering's drivers for the routed wire is not done.
